@@ -1,0 +1,269 @@
+Vallenar-GSE block specification
+================================
+
+Vallenar-GSE is the Gaussian-split Ewald force-gather and pair-correction unit of the node
+chip. Every atom of the home box passes through it once per time step. For each atom it
+gathers a 4x4x4 stencil of grid potentials with separable Gaussian weights, subtracts up to
+16 short-range pair corrections, multiplies by the atom's charge and sends one 128-bit force
+record east. It runs at 1.35 GHz (0.740 ns) on ASAP7, as a top level (``vallenar_gse``) with
+16 identical hardened tiles (``gse_tile``), each holding one grid bank and one atom bank.
+
+The port and register level behaviour, the record layouts and the rules for requests that
+meet on one resource are in the interface document (:doc:`interface`). This document fixes
+the arithmetic, the pipeline, the clocks and the physical plan.
+
+Organisation
+------------
+
+The tiles form four rows of four. Instances are ``u_tile_Y_X``, with row Y counted from the
+south and column X from the west. Tile (x, y) serves the grid points whose x and y coordinates
+are congruent to x and y modulo 4, and holds atom bank ``k = 4y + x``.
+
+The top's west strip holds the input stage, the weight generator, the four row heads and the
+ring head. Each row head drives an atom wave and, ``WAVE_GAP`` cycles later, a weight wave
+into the west edge of its row. Every tile registers both waves once and drives them to its
+east neighbour, so a wave advances one column per cycle. Each tile also adds its partial
+force to a running row sum that enters from its west neighbour and leaves, registered, to
+its east neighbour. The east strip adds the four row sums, multiplies by the atom's charge,
+rounds, saturates and drives the east port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - Input stage
+     - top, west
+     - record framing by ``west_tlast``, skid register, decode, slot pacing, ``west_tready``
+   * - Weight generator
+     - top, west
+     - 24 Horner evaluations per atom (3 axes, 4 offsets, weight and derivative)
+   * - Row heads
+     - top, west
+     - one register stage per row, selection of the row's y weight, slots and bank mask
+   * - Ring head
+     - top, west
+     - shift chain and core copy of the weight coefficients and the output shift
+   * - Row merge and output
+     - top, east
+     - four-row adder, charge product, rounding, saturation, two-entry output buffer, stall registers
+   * - Bus forwarder
+     - tile
+     - registers the atom and weight waves once and drives them east
+   * - Gather lanes
+     - tile
+     - ``LANES`` lanes, one grid point per lane per cycle, four 40-bit sums
+   * - Correction lanes
+     - tile
+     - one pair per atom, 8-segment cubic kernel in r squared
+   * - Bank control
+     - tile
+     - grid and atom bank addressing, load writes, read capture and one-word hold registers
+   * - Ring segment
+     - tile
+     - shift chain, commit synchroniser and core copy of the kernel coefficients
+   * - Row sum
+     - tile
+     - adds the tile's partial to ``sum_in`` and registers ``sum_out``
+
+``LANES`` is set in ``gse_pkg``, which both levels read. At 2 lanes an atom slot is 2 core
+cycles and at 1 lane 4 cycles (``CYCLES_PER_ATOM``).
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``rne(v, s)`` is ``v / 2**s``
+rounded to the nearest integer, ties to the even integer; ``rne(v, 0) = v``. ``wrapN(v)`` keeps
+the low N bits of ``v`` and reads them as signed. ``sat32(v)`` clamps ``v`` to
+``[-2**31, 2**31 - 1]``.
+
+Positions
+~~~~~~~~~
+
+A position component ``p`` is unsigned 4.20 in grid spacings. Its integer part is
+``ip = p[23:20]`` and the stencil base is ``i0 = (ip - 1) mod 16``. The stencil points are
+``(i0 + k) mod 16`` for offsets ``k = 0..3``. The polynomial argument is
+``h = p[19:2] - 2**17``, an 18-bit signed value with weight ``2**-18`` that runs from -0.5 to
+just under 0.5. Bits 1:0 of the fraction are not used by the weights.
+
+Weight polynomials
+~~~~~~~~~~~~~~~~~~
+
+Eight polynomials of degree 4 serve all three axes: ``W0..W3`` give the weight of offsets 0
+to 3 and ``D0..D3`` their derivatives with respect to the atom position. Coefficients
+``c[q][j]`` are 18-bit signed Q2.15. Each polynomial is evaluated in Horner form, as in "Low
+Power Embedded Speech Recognition System Based on a MCU and a Coprocessor", Section 2,
+equation (5)::
+
+    acc = c[q][4]
+    for j = 3 downto 0:
+        acc = wrap18(rne(acc * h, 18) + c[q][j])
+
+The result is Q2.15. The fitted functions are the Gaussian ``exp(-d**2 / (2 sigma**2))``
+with ``d = (k - 1) - f``, ``f`` the fraction and ``sigma = 0.6`` grid spacings, and its
+derivative with respect to the atom position, ``d / sigma**2`` times the same Gaussian.
+
+Gather
+~~~~~~
+
+Tile (tx, ty) takes, on each axis, the one stencil offset whose point has its residue:
+``kx = (tx - i0x) mod 4`` and ``x0 = (i0x + kx) mod 16``, and likewise ``ky`` and ``y0``. It
+uses ``wx = W[kx](hx)``, ``dx = D[kx](hx)``, ``wy = W[ky](hy)``, ``dy = D[ky](hy)`` and, for each
+``kz``, ``wz[kz] = W[kz](hz)`` and ``dz[kz] = D[kz](hz)``.
+
+The tile reads two grid words of its bank, at ``{y0[3:2], x0[3:2], i0z}`` and at
+``{y0[3:2], x0[3:2], (i0z + 2) mod 16}``. The potentials ``phi[0..3]`` are, in order, bits
+31:0 and 63:32 of the first word and bits 31:0 and 63:32 of the second, each signed 32-bit.
+The bank is used as loaded; the block does not check that neighbouring words agree.
+
+The products, each an 18-bit signed Q2.15 value, are::
+
+    wxy = wrap18(rne(wx * wy, 15))
+    dxy = wrap18(rne(dx * wy, 15))
+    xdy = wrap18(rne(wx * dy, 15))
+    m0[kz] = wrap18(rne(wxy * wz[kz], 15))
+    m1[kz] = wrap18(rne(dxy * wz[kz], 15))
+    m2[kz] = wrap18(rne(xdy * wz[kz], 15))
+    m3[kz] = wrap18(rne(wxy * dz[kz], 15))
+
+and the tile's gathered sums, for components ``c = 0..3`` (potential, x, y, z), are the
+exact 40-bit sums ``G[c] = sum over kz of rne(phi[kz] * mc[kz], 15)``.
+
+Pair correction
+~~~~~~~~~~~~~~~
+
+Neighbour slot ``k`` of an atom record names an atom of bank ``k``, so tile ``k`` makes at
+most one pair per atom. With the slot's valid bit set, the tile reads words ``{index, 0}``
+and ``{index, 1}`` of its atom bank: ``nx = w0[23:0]``, ``ny = w0[47:24]``, ``nz = w1[23:0]``
+and the neighbour charge ``qn = w1[36:24]`` (signed 13-bit). Then, per axis::
+
+    d = wrap24(p - n)                 (signed 4.20: the displacement modulo 16 spacings)
+    s = rne(d * d, 20)                (unsigned 8.20)
+    r2 = sx + sy + sz
+
+The wrapped difference makes a pair across a face of the periodic box as close as it is in
+the grid. If ``r2 >= 4.0`` (``r2 >= 2**22``) the pair is beyond the cut-off of 2 spacings and
+contributes nothing. Otherwise the segment is ``seg = r2[21:19]`` and the argument
+``h = r2[18:1] - 2**17``, and the kernel is a cubic of that segment::
+
+    acc = kc[seg][3]
+    for j = 2 downto 0:
+        acc = wrap18(rne(acc * h, 18) + kc[seg][j])
+    K = acc
+
+The fitted kernel is the Gaussian difference
+``K(s) = exp(-s / (2 * 0.6**2)) - exp(-s / (2 * 0.45**2))`` over ``s = r**2``. The correction of
+each force component is ``corr = rne(K * d, 15) * qn``, exact in 40 bits.
+
+The potential component is not corrected. The kernel table holds the pair force only, so the
+potential that leaves the block still contains the smooth part of each listed pair, and the
+integrator must account for it if it needs the short-range energy.
+
+Tile partial, row sums and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's partial is ``P[0] = G[0]`` and ``P[c] = G[c] - corr[c]`` for the three force
+components, in 40 bits. Row sums and the four-row sum are exact 40-bit sums of the partials,
+wrapping at 40 bits. The output of component ``c`` is
+``F[c] = sat32(rne(S[c] * q, shift))`` with ``q`` the atom's 13-bit charge and ``shift`` the
+5-bit output shift from the ring.
+
+Pipeline and latency
+--------------------
+
+Latency counts from the core cycle in which ``west_tlast`` is accepted to the cycle in which
+the record's force is first presented on ``east_tdata``, leaving out every cycle in which the
+registered stall is asserted. It is ``LATENCY = 29 + CYCLES_PER_ATOM`` core cycles, 31 at 2
+lanes, against a requirement of at most 36.
+
+For an atom whose atom wave is at a tile's ``atom_in`` pins in cycle T, the weight wave is at
+its ``weight_in`` pins in cycle ``T + WAVE_GAP`` (9) and the atom's row sum at its ``sum_in``
+pins in cycle ``T + SUM_GAP`` (``16 + CYCLES_PER_ATOM``). The tile adds its partial to
+``sum_in`` in that cycle and ``sum_out`` holds the result in the next, when the east neighbour
+needs it. Column 0's ``sum_in`` is tied to zero.
+
+.. list-table:: Stages at 2 lanes
+   :header-rows: 1
+
+   * - Step
+     - Cycle of the step's result
+   * - ``west_tlast`` accepted
+     - 0
+   * - Record register and decode
+     - 1
+   * - Atom wave at column 0 pins
+     - 3
+   * - Weight wave at column 0 pins
+     - 12
+   * - Row sum at column 3 ``sum_in`` pins
+     - 24
+   * - Column 3 ``sum_out``
+     - 25
+   * - East receive, two merge stages, charge product, rounding and saturation
+     - 26 to 30
+   * - Output register, record presented
+     - 31
+
+Atom fields travel one wave ahead of the weights, so bank reads and the pair correction run
+while the weight generator works.
+
+Freezing and the late mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``west_tready`` is a register at the west port that follows the stall one cycle later. In
+the first frozen cycle it can therefore still accept a beat. If that beat completes a record
+whose first beat came in the last cycle before the freeze, the record counts as accepted one
+unfrozen cycle after its predecessor, which is too close for the tiles' banks. The input
+stage then launches it one unfrozen cycle later than usual and marks it late. The east strip
+has one register stage that late records skip, so their latency is the same as every other
+record's. A record never needs more than one cycle of delay, because ``west_tready`` is low
+in the first unfrozen cycle after a freeze.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Notes
+   * - ``core_clk``
+     - 0.740 ns (1.35 GHz)
+     - north pin, tree to the 16 tile pins and both strips
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - asynchronous to ``core_clk``, north pin
+   * - ``core_rst_n``, ``ring_rst_n``
+     - active low
+     - asynchronous at the pins, synchronised in their own domain, then distributed as registered synchronous resets
+   * - mode ``func``
+     -
+     - ``scan_en`` = 0
+   * - mode ``shift``
+     - both clocks at 10 ns
+     - ``scan_en`` = 1
+
+Uncertainty is 22 ps for setup and 8 ps for hold on every clock in both modes, with 5 % OCV
+derates. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+``scan_en`` is a static net, buffered from its north pin to every tile and both strips and
+never registered. Every register is a scan flop and every pipeline group sits behind a clock
+gate whose enable includes the stall and whose test enable is ``scan_en``. Chains never mix
+``core_clk`` and ``ring_clk`` registers.
+
+Stall
+-----
+
+The stall is ``east_tvalid & ~east_tready`` registered at the east port, so a receiver that
+waits for ``east_tvalid`` before raising ``east_tready`` never stops the block while the
+output is empty. The register is replicated there, one copy for each tile row and one for
+each strip. Their outputs disable every clock gate and pipeline register in the top and all
+16 tiles in the next cycle. While core reset is asserted the stall copies read "not stalled".
+
+Budget for the stall net: 740 ps less 22 ps of uncertainty, about 55 ps of clock-gate setup
+at SS and about 60 ps for the 5 % derate and the gate's early clock leaves about 600 ps of
+path. The top gets 0.33 ns from the clock edge to a tile's ``stall`` pin and the tile 0.25 ns
+from the pin to its last clock-gate or bank enable. The west strip, about 430 um from the
+port, has its own branch with 0.58 ns.
