@@ -186,16 +186,18 @@ record, for example after a core reset, loses that record and no more. A record 
 is accepted and discarded.
 
 At 2 lanes the block takes one record every 2 core cycles, so a stream with a beat in every
-cycle runs at full rate (``FIGURE cycles_per_atom 2``). At 1 lane ``west_tready`` is held low
-for 2 cycles after each ``west_tlast`` beat.
+cycle runs at full rate (``FIGURE cycles_per_atom 2``). At 1 lane ``west_tready`` is also held
+low in the 2 cycles after each ``west_tlast`` beat, while the record register holds a record,
+and in the cycle after a launch. In unfrozen traffic that paces records 4 cycles apart, and
+after a freeze it keeps every record's launch on time.
 
 ``east_tready`` must not wait for ``east_tvalid``; the stall is only raised for a record that
 is offered and not taken, so such a receiver cannot hang the block. A low ``east_tready``
 with ``east_tvalid`` high in cycle t freezes every pipeline register in cycle t + 1, and
 ``west_tready`` falls in cycle t + 2. Records already past the last pipeline stage wait in a
 two-entry output buffer, and a beat taken in the first frozen cycle waits in the record
-register. Latency, counted as the specification defines it, is 31 core cycles for every atom
-record at 2 lanes and 33 at 1 lane.
+register. Latency, counted as the specification defines it, is 32 core cycles for every atom
+record at 2 lanes and 34 at 1 lane.
 
 Ring
 ----
@@ -248,10 +250,12 @@ reset to the tiles.
   reset by it, so a core reset never loads the copies.
 - A ring reset alone clears the shift chains and the registered ring controls. It leaves the
   core copies and traffic untouched.
-- No port accepts a transfer while its domain is in reset. The first beat offered after a
-  core reset ends is accepted in the second cycle after ``core_rst_n`` is seen high by the
-  synchroniser, and the first ring shift is taken at the first ``ring_clk`` edge after the
-  ring reset synchroniser releases.
+- No port accepts a transfer while its domain is in reset. ``west_tready``, ``east_tvalid``
+  and the stall copies take their reset from the synchroniser's output, one cycle ahead of the
+  distributed copies, so they are idle from the third ``core_clk`` edge after ``core_rst_n``
+  falls for as long as any copy is asserted. After release the first beat is accepted at the
+  second edge after the synchroniser's first stage samples ``core_rst_n`` high. The ring's port
+  registers follow the same scheme on ``ring_clk``.
 
 Requests that meet
 ------------------
@@ -285,7 +289,9 @@ Requests that meet
 Tile ports
 ----------
 
-``gse_tile`` has no parameters. Wave and sum ports are registered inside the tile once,
+``gse_tile`` has no parameters. Each wave's valid bit is high for one cycle per record and the
+wave's data is held until the next record. ``weight_in_valid`` is raised for atom records only.
+Wave and sum ports are registered inside the tile once,
 except ``sum_in``, which feeds the row-sum adder directly and must arrive within 0.25 ns of
 the clock edge.
 

@@ -70,6 +70,39 @@ rounds, saturates and drives the east port.
 ``LANES`` is set in ``gse_pkg``, which both levels read. At 2 lanes an atom slot is 2 core
 cycles and at 1 lane 4 cycles (``CYCLES_PER_ATOM``).
 
+Size and lanes
+--------------
+
+The first synthesis at SS gave far more cells than the plan's estimates, because the
+multipliers dominate: each gather lane forms four 18x18 and four 32x18 products per cycle,
+the correction twelve more per pair, and the weight generator 48 Horner steps.
+
+.. list-table:: First synthesis, cells (registers)
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - 2 lanes
+     - 1 lane
+   * - ``gse_tile``
+     - 17,000
+     - 43,468 (5,749)
+     - 34,733 (4,610)
+   * - ``vallenar_gse`` own logic
+     - 48,000
+     - 75,798 (9,588)
+     -
+   * - Whole block
+     - 320,000
+     - about 771,000
+     - about 631,000
+
+One lane comes nearer the planned size, but it halves the throughput to one atom every 4
+cycles, below the required one atom every 2 cycles. Both levels fit the sign-off limits at 2
+lanes (1.5 times the planned 36,000 and 70,000 cells), so ``LANES`` stays at 2 and the
+planned sizes are taken from the measured ones. No function is added or removed to reach a
+size.
+
 Arithmetic
 ----------
 
@@ -174,12 +207,12 @@ Pipeline and latency
 
 Latency counts from the core cycle in which ``west_tlast`` is accepted to the cycle in which
 the record's force is first presented on ``east_tdata``, leaving out every cycle in which the
-registered stall is asserted. It is ``LATENCY = 29 + CYCLES_PER_ATOM`` core cycles, 31 at 2
+registered stall is asserted. It is ``LATENCY = 30 + CYCLES_PER_ATOM`` core cycles, 32 at 2
 lanes, against a requirement of at most 36.
 
 For an atom whose atom wave is at a tile's ``atom_in`` pins in cycle T, the weight wave is at
 its ``weight_in`` pins in cycle ``T + WAVE_GAP`` (9) and the atom's row sum at its ``sum_in``
-pins in cycle ``T + SUM_GAP`` (``16 + CYCLES_PER_ATOM``). The tile adds its partial to
+pins in cycle ``T + SUM_GAP`` (``17 + CYCLES_PER_ATOM``). The tile adds its partial to
 ``sum_in`` in that cycle and ``sum_out`` holds the result in the next, when the east neighbour
 needs it. Column 0's ``sum_in`` is tied to zero.
 
@@ -197,13 +230,13 @@ needs it. Column 0's ``sum_in`` is tied to zero.
    * - Weight wave at column 0 pins
      - 12
    * - Row sum at column 3 ``sum_in`` pins
-     - 24
-   * - Column 3 ``sum_out``
      - 25
-   * - East receive, two merge stages, charge product, rounding and saturation
-     - 26 to 30
-   * - Output register, record presented
-     - 31
+   * - Column 3 ``sum_out``
+     - 26
+   * - East receive, row merge, charge product in two stages, rounding and saturation
+     - 27 to 31
+   * - Force register, record presented
+     - 32
 
 Atom fields travel one wave ahead of the weights, so bank reads and the pair correction run
 while the weight generator works.

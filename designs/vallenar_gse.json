@@ -1,0 +1,57 @@
+{
+  "top": "vallenar_gse",
+  "files": [
+    "rtl/gse_pkg.sv",
+    "rtl/gse_tile.sv",
+    "rtl/gse_bank_control.sv",
+    "rtl/gse_bus_forwarder.sv",
+    "rtl/gse_correction_lane.sv",
+    "rtl/gse_gather.sv",
+    "rtl/gse_ring_segment.sv",
+    "rtl/gse_row_sum.sv",
+    "rtl/gse_tile_control.sv",
+    "rtl/gse_bank_port.sv",
+    "rtl/gse_tile_chain.sv",
+    "rtl/gse_clock_gate.sv",
+    "rtl/gse_tile_mul_rne.sv",
+    "rtl/gse_gather_lane.sv",
+    "rtl/gse_sync.sv",
+    "rtl/gse_sram.sv",
+    "rtl/vallenar_gse.sv",
+    "rtl/gse_east_merge.sv",
+    "rtl/gse_input_stage.sv",
+    "rtl/gse_reset_sync.sv",
+    "rtl/gse_ring_head.sv",
+    "rtl/gse_row_head.sv",
+    "rtl/gse_stall_ctrl.sv",
+    "rtl/gse_weight_gen.sv",
+    "rtl/gse_top_rne_sat.sv",
+    "rtl/gse_horner_unit.sv",
+    "rtl/gse_horner_step.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.74, "target_ns": 0.74},
+    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "gse_tb",
+    "files": [
+      "model/gse_model_pkg.sv",
+      "tb/gse_tb.sv"
+    ],
+    "inc": ["tests/cases"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gse_model_pkg.sv",
+  "macros": ["fakeram_256x64", "gse_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vallenar_gse/config.mk", "sdc": ["constraints/vallenar_gse/flow.sdc"]},
+  "goal": {"figure": "bench_cycles_per_atom", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Low Power Embedded Speech Recognition System Based on a MCU and a Coprocessor, Section 2, equation (5)"]}
+}
