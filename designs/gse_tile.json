@@ -20,12 +20,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.74, "target_ns": 0.74},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.74,
+      "target_ns": 0.74
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst", "active": "high", "sync": true}
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "gse_tb",
@@ -44,15 +60,45 @@
       "model/gse_model_pkg.sv",
       "tb/gse_tb.sv"
     ],
-    "inc": ["tests/cases"],
+    "inc": [
+      "tests/cases"
+    ],
     "instance": "dut.u_tile_0_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=phases +seed=1",
+      "+test=gaps +seed=4",
+      "+test=loads +seed=5",
+      "+test=reset +seed=6",
+      "+test=ring +seed=7",
+      "+test=extremes +seed=8",
+      "+test=malformed +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/gse_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gse_tile/config.mk", "sdc": ["constraints/gse_tile/flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_atom", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Low Power Embedded Speech Recognition System Based on a MCU and a Coprocessor, Section 2, equation (5)"]}
+  "flow": {
+    "config": "flow/gse_tile/config.mk",
+    "sdc": [
+      "constraints/gse_tile/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_atom",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low Power Embedded Speech Recognition System Based on a MCU and a Coprocessor, Section 2, equation (5)"
+    ]
+  }
 }

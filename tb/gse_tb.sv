@@ -1,0 +1,1088 @@
+// Self-checking top-level testbench of vallenar_gse against the reference model.
+`timescale 1ns/1ps
+
+module gse_tb;
+
+  import gse_pkg::*;
+  import gse_model_pkg::*;
+
+  // SETTINGS
+  localparam int RESET_ENTRY = 6;          // core cycles from core_rst_n low until the ports must be idle
+  localparam int HANG_CYCLES = 2000;
+  localparam real RING_NS = 10.0;
+  localparam real RING_PHASE_NS = 3.333;   // odd picoseconds keep ring_clk edges off core_clk edges
+  localparam longint WATCHDOG_NS = 1000000;
+
+  // Runs other than the ring run clock the ring at 0.25 ns so that a full 9941-bit load takes about
+  // 3,400 core cycles instead of 134,000. Only the ring controls and the commit level cross.
+  localparam real FAST_RING_NS = 0.25;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_WAIT_VALID} ready_mode_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic last;
+    int gap;
+  } beat_t;
+
+  typedef struct {
+    logic [127:0] force_value;
+    int accept_active;
+    int accept_cycle;
+    int number;
+  } expect_t;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.74;
+  real ring_ns = FAST_RING_NS;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // PORTS
+  logic [255:0] west_tdata = '0;
+  logic west_tvalid = 1'b0;
+  logic west_tlast = 1'b0;
+  logic west_tready;
+  logic [127:0] east_tdata;
+  logic east_tvalid;
+  logic east_tready = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_commit = 1'b0;
+  logic ring_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vallenar_gse dut (
+    .core_clk    (core_clk),
+    .ring_clk    (ring_clk),
+    .core_rst_n  (core_rst_n),
+    .ring_rst_n  (ring_rst_n),
+    .scan_en     (1'b0),
+    .scan_in     ({SCAN_CHAINS{1'b0}}),
+    .scan_out    (scan_out),
+    .west_tdata  (west_tdata),
+    .west_tvalid (west_tvalid),
+    .west_tlast  (west_tlast),
+    .west_tready (west_tready),
+    .east_tdata  (east_tdata),
+    .east_tvalid (east_tvalid),
+    .east_tready (east_tready),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_commit (ring_commit),
+    .ring_out    (ring_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_ns / 2.0);
+    end
+  end
+
+  // BENCH STATE
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int cycle = 0;
+  int core_edges = 0;
+  int active = 0;
+
+  beat_t west_queue [$];
+  beat_t current;
+  logic current_valid = 1'b0;
+  logic west_accept = 1'b0;
+  logic west_enable = 1'b1;
+  logic west_flush = 1'b0;
+  int last_accept_edge = 0;
+
+  logic [255:0] held_beat0;
+  logic held_valid = 1'b0;
+  expect_t expect_queue [$];
+  int atoms_accepted = 0;
+  int loads_accepted = 0;
+  int discarded = 0;
+
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_low_percent = 0;
+  int ready_low_cycles = 0;
+
+  logic prev_east_valid = 1'b0;
+  logic prev_east_ready = 1'b0;
+  logic [127:0] prev_east_data;
+  logic prev_rst_n = 1'b0;
+  logic prev_stall = 1'b0;
+  logic prev_beat0_accept = 1'b0;
+  int reset_cycles = 0;
+  logic monitoring = 1'b0;
+  int idle_cycles = 0;
+  logic hang_check = 1'b1;
+
+  int checked = 0;
+  int unexpected = 0;
+  int late_cases = 0;
+  int pairs_inside = 0;
+  int saturated_high = 0;
+  int saturated_low = 0;
+  int presented_cycles [$];
+
+  logic east_matched = 1'b0;
+  logic commit_watch = 1'b0;
+  int commit_edge = 0;
+
+  event presented;
+
+  // CHECKS
+
+  // The first error is also printed as a BENCH FAIL line, because the simulator may stop at it.
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      $display("BENCH FAIL in run %s seed %0d at cycle %0d: %s", test_name, seed, cycle, message);
+    end
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // FRAMING AND SCOREBOARD
+
+  function automatic void count_pairs(logic [255:0] beat0, logic [255:0] beat1);
+    for (int k = 0; k < TILES; k++) begin
+      logic [7:0] slot;
+      logic [63:0] word0;
+      logic [63:0] word1;
+      longint r2;
+      slot = beat1[8 * k +: 8];
+      if (slot[7]) begin
+        word0 = atom_bank[k][{slot[6:0], 1'b0}];
+        word1 = atom_bank[k][{slot[6:0], 1'b1}];
+        r2 = square_r2(displacement(beat0[B0_X_LSB +: POS_W], word0[23:0]))
+           + square_r2(displacement(beat0[B0_Y_LSB +: POS_W], word0[47:24]))
+           + square_r2(displacement(beat0[B0_Z_LSB +: POS_W], word1[23:0]));
+        if (r2 < CUTOFF_R2) begin
+          pairs_inside++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void take_record(logic [255:0] beat0, logic [255:0] beat1);
+    expect_t entry;
+    case (beat0[1:0])
+      KIND_ATOM: begin
+        entry.force_value = force_record(beat0, beat1);
+        entry.accept_active = active;
+        entry.accept_cycle = cycle;
+        entry.number = atoms_accepted;
+        expect_queue.push_back(entry);
+        atoms_accepted++;
+        count_pairs(beat0, beat1);
+        for (int c = 0; c < 4; c++) begin
+          if (entry.force_value[32 * c +: 32] == 32'h7fffffff) begin
+            saturated_high++;
+          end
+          if (entry.force_value[32 * c +: 32] == 32'h80000000) begin
+            saturated_low++;
+          end
+        end
+      end
+      KIND_GRID_LOAD, KIND_ATOM_LOAD: begin
+        apply_load(beat0, beat1);
+        loads_accepted++;
+      end
+      default: begin
+        discarded++;
+      end
+    endcase
+  endfunction
+
+  function automatic void take_beat(logic [255:0] data, logic last);
+    if (!last) begin
+      held_beat0 = data;
+      held_valid = 1'b1;
+    end else if (held_valid) begin
+      held_valid = 1'b0;
+      take_record(held_beat0, data);
+    end else begin
+      discarded++;
+    end
+  endfunction
+
+  // CYCLE STEP
+  // Everything is driven and sampled at the falling edge: the values seen here are the ones the
+  // design samples at the next rising edge, and registered outputs do not move in between.
+  always @(negedge core_clk) begin
+    logic stall;
+    logic east_new;
+    logic progress;
+
+    cycle++;
+    progress = 1'b0;
+
+    // west driver
+    if (west_accept) begin
+      current_valid = 1'b0;
+    end
+    if (west_flush) begin
+      west_queue.delete();
+      current_valid = 1'b0;
+      west_flush = 1'b0;
+    end
+    if (!current_valid && west_enable && west_queue.size() > 0) begin
+      if (west_queue[0].gap > 0) begin
+        west_queue[0].gap--;
+      end else begin
+        current = west_queue.pop_front();
+        current_valid = 1'b1;
+      end
+    end
+    west_tvalid = current_valid;
+    west_tlast = current_valid ? current.last : 1'($urandom);
+    west_tdata = current_valid ? current.data : {8{$urandom}};
+
+    // east receiver
+    case (ready_mode)
+      READY_ALWAYS: east_tready = 1'b1;
+      READY_RANDOM: east_tready = ($urandom % 100) >= ready_low_percent;
+      READY_LOW: east_tready = 1'b0;
+      READY_WAIT_VALID: east_tready = prev_east_valid && !prev_east_ready && ($urandom % 4 != 0);
+    endcase
+    if (ready_low_cycles > 0) begin
+      east_tready = 1'b0;
+      ready_low_cycles--;
+    end
+
+    // registered stall as the design sees it in this cycle
+    stall = prev_east_valid && !prev_east_ready && core_rst_n && prev_rst_n;
+    if (!stall) begin
+      active++;
+    end
+
+    // core reset
+    if (!core_rst_n) begin
+      reset_cycles++;
+    end else begin
+      reset_cycles = 0;
+    end
+    if (reset_cycles == RESET_ENTRY) begin
+      expect_queue.delete();
+      held_valid = 1'b0;
+      monitoring = 1'b1;
+    end
+    if (reset_cycles >= RESET_ENTRY) begin
+      if (west_tready !== 1'b0) begin
+        fail($sformatf("west_tready is %b during core reset", west_tready));
+      end
+      if (east_tvalid !== 1'b0) begin
+        fail($sformatf("east_tvalid is %b during core reset", east_tvalid));
+      end
+    end
+    if (core_rst_n && prev_rst_n && reset_cycles == 0 && cycle > 20) begin
+      if (west_tready !== 1'b0 && west_tready !== 1'b1) begin
+        fail("west_tready is unknown");
+      end
+      if (east_tvalid !== 1'b0 && east_tvalid !== 1'b1) begin
+        fail("east_tvalid is unknown");
+      end
+    end
+
+    // west acceptance at the coming edge
+    west_accept = west_tvalid && (west_tready === 1'b1);
+    if (west_accept) begin
+      progress = 1'b1;
+      last_accept_edge = core_edges + 1;
+      if (commit_watch) begin
+        commit_watch = 1'b0;
+        if (last_accept_edge != commit_edge + 8) begin
+          fail($sformatf("first beat after the commit accepted at core edge %0d after T, expected the eighth",
+                         last_accept_edge - commit_edge));
+        end
+      end
+      if (west_tlast && stall && !prev_stall && prev_beat0_accept) begin
+        late_cases++;
+      end
+      take_beat(west_tdata, west_tlast);
+    end
+    prev_beat0_accept = west_accept && !west_tlast;
+
+    // east presentation and transfer, judged only once a reset has acted
+    east_new = 1'b0;
+    if (!monitoring) begin
+      east_matched = 1'b0;
+    end else if (east_tvalid === 1'b1) begin
+      east_new = !(prev_east_valid && !prev_east_ready);
+      if (!east_new && east_tdata !== prev_east_data) begin
+        fail($sformatf("east_tdata changed from %h to %h while the record was held", prev_east_data, east_tdata));
+      end
+      if (east_new) begin
+        presented_cycles.push_back(cycle);
+        east_matched = expect_queue.size() > 0;
+        if (!east_matched) begin
+          unexpected++;
+          fail($sformatf("force record %h presented with no atom record outstanding", east_tdata));
+        end else begin
+          if (east_tdata !== expect_queue[0].force_value) begin
+            fail($sformatf("force record %0d: expected %h, got %h", expect_queue[0].number,
+                           expect_queue[0].force_value, east_tdata));
+          end else begin
+            checked++;
+          end
+          if (active - expect_queue[0].accept_active != LATENCY) begin
+            fail($sformatf("force record %0d: latency %0d, expected %0d (accepted in cycle %0d)",
+                           expect_queue[0].number, active - expect_queue[0].accept_active, LATENCY,
+                           expect_queue[0].accept_cycle));
+          end
+        end
+        ->presented;
+      end
+      if (east_tready) begin
+        progress = 1'b1;
+        if (east_matched && expect_queue.size() > 0) begin
+          void'(expect_queue.pop_front());
+        end
+        east_matched = 1'b0;
+      end
+    end else if (prev_east_valid && !prev_east_ready && core_rst_n && prev_rst_n) begin
+      fail("east_tvalid fell before the record was taken");
+    end
+
+    // hang detection
+    if (progress || !(current_valid || expect_queue.size() > 0) || !hang_check) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (idle_cycles == HANG_CYCLES) begin
+        fail($sformatf("no transfer for %0d cycles with work outstanding", HANG_CYCLES));
+        $display("BENCH FAIL hang in run %s seed %0d", test_name, seed);
+        $finish;
+      end
+    end
+
+    prev_east_valid = east_tvalid === 1'b1;
+    prev_east_ready = east_tready;
+    prev_east_data = east_tdata;
+    prev_rst_n = core_rst_n;
+    prev_stall = stall;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
+  // STIMULUS
+
+  logic [POS_W-1:0] center [3];
+
+  // Functions that touch no bench state are kept out of line. Inlined at every call site, they made
+  // the compiled bench several times larger and its build take minutes.
+  function automatic logic [255:0] atom_beat0(logic [POS_W-1:0] x, logic [POS_W-1:0] y, logic [POS_W-1:0] z,
+                                              logic [CHARGE_W-1:0] charge);
+    /* verilator no_inline_task */
+    logic [255:0] beat;
+    beat = '0;
+    beat[B0_KIND_LSB +: 2] = KIND_ATOM;
+    beat[B0_X_LSB +: POS_W] = x;
+    beat[B0_Y_LSB +: POS_W] = y;
+    beat[B0_Z_LSB +: POS_W] = z;
+    beat[B0_CHARGE_LSB +: CHARGE_W] = charge;
+    return beat;
+  endfunction
+
+  function automatic logic [POS_W-1:0] jitter(logic [POS_W-1:0] base, int spread);
+    /* verilator no_inline_task */
+    return base + POS_W'($urandom_range(0, 2 * spread) - spread);
+  endfunction
+
+  function automatic logic [POS_W-1:0] near(int axis, int spread);
+    return jitter(center[axis], spread);
+  endfunction
+
+  function automatic logic [CHARGE_W-1:0] typical_charge();
+    /* verilator no_inline_task */
+    return CHARGE_W'($urandom_range(0, 2046) - 1023);
+  endfunction
+
+  function automatic logic [255:0] random_slots(int valid_percent);
+    /* verilator no_inline_task */
+    logic [255:0] beat;
+    beat = '0;
+    for (int k = 0; k < TILES; k++) begin
+      beat[8 * k +: 8] = {1'(($urandom % 100) < valid_percent), 7'($urandom)};
+      if (!beat[8 * k + 7] && ($urandom % 2)) begin
+        beat[8 * k +: 8] = 8'h00;
+      end
+    end
+    return beat;
+  endfunction
+
+  task automatic send_beat(logic [255:0] data, logic last, int gap);
+    beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    beat.gap = gap;
+    west_queue.push_back(beat);
+  endtask
+
+  task automatic send_record(logic [255:0] beat0, logic [255:0] beat1, int gap0 = 0, int gap1 = 0);
+    send_beat(beat0, 1'b0, gap0);
+    send_beat(beat1, 1'b1, gap1);
+  endtask
+
+  task automatic send_load(logic [1:0] kind, logic [7:0] address, logic [15:0] mask, logic [63:0] word,
+                           int gap0 = 0, int gap1 = 0);
+    logic [255:0] beat0;
+    logic [255:0] beat1;
+    beat0 = '0;
+    beat0[B0_KIND_LSB +: 2] = kind;
+    beat1 = '0;
+    beat1[B1_LOAD_ADDR_LSB +: 8] = address;
+    beat1[B1_LOAD_MASK_LSB +: 16] = mask;
+    beat1[B1_LOAD_DATA_LSB +: 64] = word;
+    send_record(beat0, beat1, gap0, gap1);
+  endtask
+
+  task automatic send_random_atom(int spread, int valid_percent, int gap0 = 0, int gap1 = 0);
+    send_record(atom_beat0(near(0, spread), near(1, spread), near(2, spread), typical_charge()),
+                random_slots(valid_percent), gap0, gap1);
+  endtask
+
+  function automatic logic [63:0] typical_potentials();
+    /* verilator no_inline_task */
+    logic [31:0] low;
+    logic [31:0] high;
+    low = 32'($urandom_range(0, 32'h0200_0000) - 32'h0100_0000);
+    high = 32'($urandom_range(0, 32'h0200_0000) - 32'h0100_0000);
+    return {high, low};
+  endfunction
+
+  function automatic logic [63:0] atom_words(logic [POS_W-1:0] x, logic [POS_W-1:0] y, logic [POS_W-1:0] z,
+                                             logic [CHARGE_W-1:0] charge, int which);
+    /* verilator no_inline_task */
+    // unused bits carry noise, which the block must ignore
+    if (which == 0) begin
+      return {16'($urandom), y, x};
+    end
+    return {27'($urandom), charge, z};
+  endfunction
+
+  task automatic load_neighbour(int bank, int index, logic [POS_W-1:0] x, logic [POS_W-1:0] y,
+                                logic [POS_W-1:0] z, logic [CHARGE_W-1:0] charge, int gap = 0);
+    send_load(KIND_ATOM_LOAD, 8'(2 * index), 16'(1 << bank), atom_words(x, y, z, charge, 0), gap);
+    send_load(KIND_ATOM_LOAD, 8'(2 * index + 1), 16'(1 << bank), atom_words(x, y, z, charge, 1));
+  endtask
+
+  // Every bank word is loaded twice, first into all banks and then into a random half with another
+  // value, so that no word is left unknown and neighbouring banks mostly differ.
+  task automatic init_banks();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int address = 0; address < BANK_WORDS; address++) begin
+        send_load(KIND_GRID_LOAD, 8'(address), pass == 0 ? 16'hffff : 16'($urandom), typical_potentials());
+      end
+      for (int index = 0; index < BANK_WORDS / 2; index++) begin
+        logic [POS_W-1:0] x;
+        logic [POS_W-1:0] y;
+        logic [POS_W-1:0] z;
+        logic [15:0] mask;
+        logic [CHARGE_W-1:0] charge;
+        x = near(0, 3 << 20);
+        y = near(1, 3 << 20);
+        z = near(2, 3 << 20);
+        charge = typical_charge();
+        mask = pass == 0 ? 16'hffff : 16'($urandom);
+        send_load(KIND_ATOM_LOAD, 8'(2 * index), mask, atom_words(x, y, z, charge, 0));
+        send_load(KIND_ATOM_LOAD, 8'(2 * index + 1), mask, atom_words(x, y, z, charge, 1));
+      end
+    end
+  endtask
+
+  // RING
+
+  // Sends zeros, then the last count bits of the image. After a ring reset has cleared the chain,
+  // a partial load therefore leaves exactly the image in it when the image's low bits are zero.
+  logic [RING_W-1:0] chain_image;
+  logic ring_out_seen [$];
+
+  task automatic ring_load(logic [RING_W-1:0] image, int count = RING_W, int padding = 0);
+    ring_out_seen.delete();
+    for (int i = 0; i < padding + count; i++) begin
+      @(negedge ring_clk);
+      ring_out_seen.push_back(ring_out);
+      ring_shift = 1'b1;
+      ring_in = i < padding ? 1'b0 : image[RING_W - count + i - padding];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  // The bits leaving ring_out during a full load must be the previous chain contents, bit 0
+  // first. The interface fixes no delay from the chain end to the pin, so offsets of 0 to 4 ring
+  // cycles are accepted.
+  function automatic void check_ring_out();
+    logic found;
+    found = 1'b0;
+    for (int offset = 0; offset <= 4 && !found; offset++) begin
+      found = 1'b1;
+      for (int n = 0; n < RING_W && found; n++) begin
+        if (ring_out_seen[n + offset] !== chain_image[n]) begin
+          found = 1'b0;
+        end
+      end
+    end
+    if (!found) begin
+      fail("ring_out did not carry the previous chain contents");
+    end
+  endfunction
+
+  // Raises ring_commit and returns at T, the ring edge that first samples it. The level is held
+  // for 16 core cycles so that the core synchronisers see it at any ring speed.
+  task automatic ring_commit_at();
+    repeat (2) @(negedge ring_clk);
+    ring_commit = 1'b1;
+    @(posedge ring_clk);
+    commit_edge = core_edges;
+    commit();
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        @(negedge ring_clk);
+        ring_commit = 1'b0;
+      end
+    join_none
+  endtask
+
+  function automatic void stage_perturbed();
+    stage_fitted();
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int s = 0; s < KERNEL_SEGMENTS; s++) begin
+        for (int j = 0; j < KERNEL_TERMS; j++) begin
+          next_kernel_coef[tile][s][j] = next_kernel_coef[tile][s][j] + COEF_W'($urandom_range(0, 6) - 3);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_staged_kernels();
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int s = 0; s < KERNEL_SEGMENTS; s++) begin
+        for (int j = 0; j < KERNEL_TERMS; j++) begin
+          next_kernel_coef[tile][s][j] = '0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void stage_random();
+    for (int q = 0; q < WEIGHT_POLYS; q++) begin
+      for (int j = 0; j < WEIGHT_TERMS; j++) begin
+        next_weight_coef[q][j] = COEF_W'($urandom);
+      end
+    end
+    next_output_shift = SHIFT_W'($urandom_range(8, 20));
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int s = 0; s < KERNEL_SEGMENTS; s++) begin
+        for (int j = 0; j < KERNEL_TERMS; j++) begin
+          next_kernel_coef[tile][s][j] = COEF_W'($urandom);
+        end
+      end
+    end
+  endfunction
+
+  // RUN CONTROL
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_west_idle();
+    do begin
+      @(negedge core_clk);
+    end while (west_queue.size() > 0 || current_valid);
+  endtask
+
+  task automatic drain();
+    wait_west_idle();
+    while (expect_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(LATENCY + 8);
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(12);
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    init_banks();
+    stage_perturbed();
+
+    // The ring run keeps ring_clk at 10 ns throughout, so it loads only the head into the chain
+    // that the ring reset cleared, and every kernel stays zero.
+    if (test_name == "ring") begin
+      clear_staged_kernels();
+      ring_load(ring_image(), HEAD_RING_W, 8);
+    end else begin
+      ring_load(ring_image(), RING_W, 8);
+    end
+    chain_image = ring_image();
+    drain();
+    ring_commit_at();
+    wait_cycles(24);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(1);
+    ready_mode = READY_ALWAYS;
+    ready_low_cycles = 0;
+    hang_check = 1'b0;
+    for (int i = 0; i < 4 * HANG_CYCLES && (west_queue.size() > 0 || current_valid || expect_queue.size() > 0); i++) begin
+      wait_cycles(1);
+    end
+    if (west_queue.size() > 0 || current_valid) begin
+      fail($sformatf("%0d beats never accepted", west_queue.size() + int'(current_valid)));
+    end
+    if (expect_queue.size() > 0) begin
+      fail($sformatf("%0d force records never presented, first is record %0d", expect_queue.size(),
+                     expect_queue[0].number));
+    end
+    wait_cycles(2 * LATENCY);
+    $display("run %s seed %0d: %0d atom records, %0d loads, %0d discarded, %0d force records checked",
+             test_name, seed, atoms_accepted, loads_accepted, discarded, checked);
+    $display("run %s: %0d pairs inside the cut-off, %0d late records, %0d saturated fields (%0d high, %0d low)",
+             test_name, pairs_inside, late_cases, saturated_high + saturated_low, saturated_high, saturated_low);
+    if (checked == 0) begin
+      fail("no force record was checked");
+    end
+    if (atoms_accepted > 0 && pairs_inside == 0) begin
+      fail("no pair inside the cut-off was exercised");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s seed %0d", errors, test_name, seed);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS * 1ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL watchdog in run %s seed %0d", test_name, seed);
+    $finish;
+  end
+
+  // TESTS
+
+  task automatic test_workload();
+    int first;
+    int last;
+    real interval;
+    for (int i = 0; i < 1200; i++) begin
+      send_random_atom(2 << 20, 75);
+    end
+    drain();
+
+    // steady state leaves out the first and last 100 records
+    first = presented_cycles[100];
+    last = presented_cycles[presented_cycles.size() - 101];
+    interval = real'(last - first) / real'(presented_cycles.size() - 201);
+    $display("FIGURE cycles_per_atom %0.3f", interval);
+    if (interval != real'(CYCLES_PER_ATOM)) begin
+      fail($sformatf("%0.3f cycles per atom at full rate, expected %0d", interval, CYCLES_PER_ATOM));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 10 + 20 * (seed % 4);
+    for (int i = 0; i < 600; i++) begin
+      if ($urandom % 20 == 0) begin
+        send_load(KIND_GRID_LOAD, 8'($urandom), 16'($urandom), typical_potentials());
+      end
+      send_random_atom(2 << 20, 75, ($urandom % 8 == 0) ? 1 : 0);
+    end
+    drain();
+  endtask
+
+  // Ready is dropped for 1, 2 and 3 cycles starting at every cycle of an atom slot, twice over,
+  // counted from a record's first presentation.
+  task automatic test_phases();
+    for (int i = 0; i < 700; i++) begin
+      send_random_atom(2 << 20, 75);
+    end
+    wait_cycles(LATENCY + 20);
+    for (int round = 0; round < 2; round++) begin
+      for (int phase = 0; phase < 2 * CYCLES_PER_ATOM; phase++) begin
+        for (int length = 1; length <= 3; length++) begin
+          @presented;
+          repeat (phase + 1) @(posedge core_clk);
+          ready_low_cycles = length;
+          wait_cycles(length + 9 + round);
+        end
+      end
+    end
+    drain();
+    if (late_cases == 0) begin
+      fail("no second beat was taken in the first frozen cycle");
+    end
+  endtask
+
+  task automatic test_gaps();
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 25;
+    for (int i = 0; i < 500; i++) begin
+      int gap0;
+      int gap1;
+      gap0 = ($urandom % 3 == 0) ? $urandom_range(1, 6) : 0;
+      gap1 = ($urandom % 3 == 0) ? $urandom_range(1, 6) : 0;
+      send_random_atom(2 << 20, 75, gap0, gap1);
+    end
+    drain();
+  endtask
+
+  // Each atom directly follows a load that changes a word it reads.
+  task automatic test_loads();
+    logic ring_busy;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 15;
+    ring_busy = 1'b1;
+    fork
+      begin
+        stage_random();
+        ring_load(ring_image(), RING_W, 8);
+        ring_busy = 1'b0;
+      end
+    join_none
+    for (int i = 0; i < 400; i++) begin
+      logic [255:0] beat0;
+      logic [255:0] beat1;
+      int tile;
+      int index;
+      beat0 = atom_beat0(near(0, 2 << 20), near(1, 2 << 20), near(2, 2 << 20), typical_charge());
+      beat1 = random_slots(60);
+      tile = $urandom_range(0, TILES - 1);
+      case ($urandom % 4)
+        0: begin
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, $urandom % 2), 16'(1 << tile) | 16'($urandom),
+                    typical_potentials());
+        end
+        1: begin
+          // two loads of one word, the later one wins
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 0), 16'(1 << tile), typical_potentials());
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 0), 16'(1 << tile), typical_potentials());
+        end
+        default: begin
+          index = $urandom_range(0, 127);
+          beat1[8 * tile +: 8] = {1'b1, 7'(index)};
+          load_neighbour(tile, index, beat0[B0_X_LSB +: POS_W] + POS_W'($urandom_range(0, 1 << 21) - (1 << 20)),
+                         beat0[B0_Y_LSB +: POS_W] + POS_W'($urandom_range(0, 1 << 21) - (1 << 20)),
+                         beat0[B0_Z_LSB +: POS_W] + POS_W'($urandom_range(0, 1 << 21) - (1 << 20)),
+                         typical_charge());
+        end
+      endcase
+      send_record(beat0, beat1);
+      if (i == 199) begin
+        // a full ring load runs under the first half, and its new values are used by the second
+        drain();
+        while (ring_busy) begin
+          @(negedge core_clk);
+        end
+        check_ring_out();
+        ring_commit_at();
+        wait_cycles(8);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic test_reset();
+    // core reset under back-pressure with records in flight
+    for (int i = 0; i < 60; i++) begin
+      send_random_atom(2 << 20, 75);
+    end
+    while (atoms_accepted < 30) begin
+      @(negedge core_clk);
+    end
+    ready_mode = READY_LOW;
+    wait_cycles(6);
+    @(posedge core_clk);
+    core_rst_n = 1'b0;
+    west_flush = 1'b1;
+    wait_cycles(RESET_ENTRY + 14);
+
+    // a beat offered in the first cycle after the reset ends
+    @(posedge core_clk);
+    core_rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 40; i++) begin
+      send_random_atom(2 << 20, 75);
+    end
+    drain();
+
+    // core reset between the two beats, the second still offered through and after it
+    send_beat(atom_beat0(near(0, 1 << 20), near(1, 1 << 20), near(2, 1 << 20), typical_charge()), 1'b0, 0);
+    wait_west_idle();
+    wait_cycles(3);
+    @(posedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(RESET_ENTRY + 2);
+    send_beat(random_slots(100), 1'b1, 0);
+    send_random_atom(2 << 20, 75);
+    wait_cycles(10);
+    @(posedge core_clk);
+    core_rst_n = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      send_random_atom(2 << 20, 75, 0, $urandom % 2);
+    end
+    drain();
+    if (discarded == 0) begin
+      fail("the second beat offered across the reset was not seen as discarded");
+    end
+  endtask
+
+  task automatic test_ring();
+    logic traffic_on;
+
+    // ring reset in mid-traffic, then a shift from the first ring cycle after it
+    traffic_on = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 10;
+    fork
+      while (traffic_on && atoms_accepted < 600) begin
+        if (west_queue.size() < 8) begin
+          send_random_atom(2 << 20, 75, $urandom % 3);
+        end
+        wait_cycles(1);
+      end
+    join_none
+    wait_cycles(200);
+    @(posedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // forces keep the committed values while the ring shifts
+    stage_random();
+    clear_staged_kernels();
+    ring_load(ring_image(), HEAD_RING_W, 8);
+    traffic_on = 1'b0;
+    drain();
+
+    // commit, then a record whose first beat is taken at the eighth core edge after T
+    west_enable = 1'b0;
+    ring_commit_at();
+    send_random_atom(2 << 20, 100);
+    commit_watch = 1'b1;
+    repeat (7) @(posedge core_clk);
+    west_enable = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      send_random_atom(2 << 20, 75);
+    end
+    drain();
+    if (commit_watch) begin
+      fail("no beat was taken after the commit");
+    end
+  endtask
+
+  // Displacement across a face, worked out in real arithmetic as a cross-check of the model.
+  function automatic void check_face(logic [POS_W-1:0] atom, logic [POS_W-1:0] neighbour);
+    real difference;
+    difference = (real'(atom) - real'(neighbour)) / 1048576.0;
+    if (difference >= 8.0) begin
+      difference -= 16.0;
+    end
+    if (difference < -8.0) begin
+      difference += 16.0;
+    end
+    if (displacement(atom, neighbour) != longint'(difference * 1048576.0)) begin
+      fail($sformatf("model displacement %0d, expected %0.6f spacings", displacement(atom, neighbour), difference));
+    end
+  endfunction
+
+  task automatic test_extremes();
+    logic [255:0] beat0;
+    logic [255:0] beat1;
+    logic [POS_W-1:0] position [3];
+    logic [POS_W-1:0] edge_values [4];
+    longint offsets [3][3];
+    longint r2_expected [3];
+
+    // saturation of both signs
+    for (int i = 0; i < 8; i++) begin
+      beat0 = atom_beat0(near(0, 1 << 20), near(1, 1 << 20), near(2, 1 << 20), i % 2 ? 13'h1000 : 13'h0fff);
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int which = 0; which < 2; which++) begin
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, which), 16'(1 << tile),
+                    i < 4 ? 64'h7fffffff_7fffffff : 64'h80000000_80000000);
+        end
+      end
+      send_record(beat0, '0);
+    end
+
+    // pairs at the cut-off: r2 = 2**22 - 1 is inside, 2**22 is not
+    offsets = '{'{64'd2097151, 64'd1774, 64'd0}, '{64'd2097151, 64'd1774, 64'd1024}, '{64'd2097152, 64'd0, 64'd0}};
+    r2_expected = '{64'd4194303, 64'd4194304, 64'd4194304};
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        longint r2;
+        int bank;
+        for (int axis = 0; axis < 3; axis++) begin
+          position[axis] = near(axis, 1 << 20);
+        end
+        bank = $urandom_range(0, TILES - 1);
+        r2 = 0;
+        for (int axis = 0; axis < 3; axis++) begin
+          logic [POS_W-1:0] other;
+          other = sign ? position[axis] + POS_W'(offsets[pair][axis]) : position[axis] - POS_W'(offsets[pair][axis]);
+          r2 += square_r2(displacement(position[axis], other));
+        end
+        if (r2 != r2_expected[pair]) begin
+          fail($sformatf("cut-off pair %0d: model r2 %0d, expected %0d", pair, r2, r2_expected[pair]));
+        end
+        load_neighbour(bank, 5, sign ? position[0] + POS_W'(offsets[pair][0]) : position[0] - POS_W'(offsets[pair][0]),
+                       sign ? position[1] + POS_W'(offsets[pair][1]) : position[1] - POS_W'(offsets[pair][1]),
+                       sign ? position[2] + POS_W'(offsets[pair][2]) : position[2] - POS_W'(offsets[pair][2]),
+                       13'h0fff);
+        beat1 = '0;
+        beat1[8 * bank +: 8] = 8'h85;
+        send_record(atom_beat0(position[0], position[1], position[2], 13'h03ff), beat1);
+      end
+    end
+
+    // zero distance
+    for (int bank = 0; bank < TILES; bank++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        position[axis] = near(axis, 1 << 20);
+      end
+      load_neighbour(bank, 9, position[0], position[1], position[2], typical_charge());
+      beat1 = random_slots(50);
+      beat1[8 * bank +: 8] = 8'h89;
+      send_record(atom_beat0(position[0], position[1], position[2], typical_charge()), beat1);
+    end
+
+    // positions at both ends of every axis
+    edge_values = '{24'h000000, 24'hffffff, 24'h0fffff, 24'h100000};
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int e = 0; e < 4; e++) begin
+        for (int other = 0; other < 3; other++) begin
+          position[other] = near(other, 1 << 20);
+        end
+        position[axis] = edge_values[e];
+        send_record(atom_beat0(position[0], position[1], position[2], typical_charge()), random_slots(75));
+      end
+    end
+    send_record(atom_beat0(24'h000000, 24'h000000, 24'h000000, typical_charge()), random_slots(75));
+    send_record(atom_beat0(24'hffffff, 24'hffffff, 24'hffffff, typical_charge()), random_slots(75));
+
+    // pairs across each face of the periodic box
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int side = 0; side < 2; side++) begin
+        logic [POS_W-1:0] neighbour [3];
+        int bank;
+        for (int other = 0; other < 3; other++) begin
+          position[other] = 24'h800000 + POS_W'($urandom_range(0, 1 << 19));
+          neighbour[other] = position[other] + POS_W'($urandom_range(0, 1 << 18));
+        end
+        position[axis] = side ? 24'hfc0000 : 24'h040000;
+        neighbour[axis] = side ? 24'h080000 : 24'hf80000;
+        check_face(position[axis], neighbour[axis]);
+        bank = $urandom_range(0, TILES - 1);
+        load_neighbour(bank, 17, neighbour[0], neighbour[1], neighbour[2], typical_charge());
+        beat1 = '0;
+        beat1[8 * bank +: 8] = 8'h91;
+        send_record(atom_beat0(position[0], position[1], position[2], typical_charge()), beat1);
+      end
+    end
+
+    // all slots valid and none valid
+    for (int i = 0; i < 20; i++) begin
+      send_random_atom(2 << 20, i % 2 ? 100 : 0);
+    end
+    drain();
+
+    if (saturated_high == 0 || saturated_low == 0) begin
+      fail("saturation was not reached in both directions");
+    end
+  endtask
+
+  task automatic test_malformed();
+    int atoms_before;
+    ready_mode = READY_WAIT_VALID;
+    for (int i = 0; i < 300; i++) begin
+      logic [255:0] beat0;
+      beat0 = atom_beat0(near(0, 2 << 20), near(1, 2 << 20), near(2, 2 << 20), typical_charge());
+      case ($urandom % 6)
+        0: begin
+          // reserved kind
+          beat0[B0_KIND_LSB +: 2] = KIND_RESERVED;
+          send_record(beat0, random_slots(75), $urandom % 3, $urandom % 3);
+        end
+        1: begin
+          // tlast with no beat 0 held, on a slot beat or on an atom's first beat
+          send_beat($urandom % 2 ? random_slots(75) : beat0, 1'b1, $urandom % 3);
+        end
+        2: begin
+          // the second beat 0 replaces the first
+          send_beat(atom_beat0(near(0, 2 << 20), near(1, 2 << 20), near(2, 2 << 20), typical_charge()), 1'b0,
+                    $urandom % 3);
+          send_record(beat0, random_slots(75), $urandom % 3, $urandom % 3);
+        end
+        default: begin
+          send_record(beat0, random_slots(75), $urandom % 3, $urandom % 3);
+        end
+      endcase
+    end
+    drain();
+    if (discarded == 0) begin
+      fail("no malformed record was discarded");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test_name == "ring") begin
+      ring_ns = RING_NS;
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      center[axis] = POS_W'($urandom);
+    end
+    if (test_name == "extremes") begin
+      center = '{24'hf00000, 24'h080000, 24'hff0000};
+    end
+
+    start_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "phases": test_phases();
+      "gaps": test_gaps();
+      "loads": test_loads();
+      "reset": test_reset();
+      "ring": test_ring();
+      "extremes": test_extremes();
+      "malformed": test_malformed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+# The project's own checks of targets that sign-off does not measure. Included from the root
+# Makefile; every path is relative to the checkout.
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
+
+# Newest of the listed files, so that each check reads the latest database of its level.
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+
+CHECK_TILE_DEF ?= $(CHECKS_ROOT)/build/gse_tile/place/gse_tile.def
+CHECK_TOP_DEF ?= $(CHECKS_ROOT)/build/vallenar_gse/place/vallenar_gse.def
+CHECK_TILE_LEF ?= $(CHECKS_ROOT)/build/gse_tile/views/gse_tile.lef
+CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,final/gse_tile.def place/gse_tile.def synth/gse_tile.v))
+CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
+
+.PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
+  check-negative
+
+checks: check-floorplan check-vt check-reset
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan-tile:
+	@mkdir -p $(CHECKS_BUILD)/chains
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level gse_tile --def $(CHECK_TILE_DEF) \
+	  --chains-json $(CHECKS_BUILD)/chains/gse_tile.json
+
+check-floorplan-top:
+	@mkdir -p $(CHECKS_BUILD)/chains
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level vallenar_gse --def $(CHECK_TOP_DEF) \
+	  --lef $(CHECK_TILE_LEF) --chains-json $(CHECKS_BUILD)/chains/vallenar_gse.json
+
+# THRESHOLD VOLTAGE SHARE
+check-vt:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py \
+	  $(if $(CHECK_TILE_CELLS),--tile $(CHECK_TILE_CELLS),--tile $(CHECKS_ROOT)/build/gse_tile/synth/gse_tile.v) \
+	  $(if $(CHECK_TOP_CELLS),--top $(CHECK_TOP_CELLS),--top $(CHECKS_ROOT)/build/vallenar_gse/synth/vallenar_gse.v)
+
+# FOUR-STATE RESET SIMULATION
+# The simulator is reached through a wrapper in tools/, so that a change of simulator touches
+# only that file.
+FOURSTATE_SIM ?= $(CHECKS_ROOT)/tools/sim_fourstate.sh
+RESET_SEED ?= 1
+RESET_BUILD := $(CHECKS_BUILD)/reset_xcheck
+RESET_MODELS := $(CHECKS_ROOT)/tb/ICGx1_ASAP7_75t_L.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv \
+  $(CHECKS_ROOT)/scripts/reset_xcheck/reset_xcheck_tb.sv
+
+# $(1) folder of the RTL, $(2) run folder
+define reset_run
+	@mkdir -p $(2)
+	$(CHECKS_PYTHON) -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open(sys.argv[2]))["files"]))' \
+	  $(1) $(CHECKS_ROOT)/designs/vallenar_gse.json > $(2)/files.f
+	for model in $(RESET_MODELS); do echo $$model >> $(2)/files.f; done
+	$(FOURSTATE_SIM) $(2)/files.f reset_xcheck_tb $(RESET_SEED) $(2)/run.log; status=$$?; \
+	  grep '^reset_xcheck' $(2)/run.log; \
+	  grep -q '^reset_xcheck: PASS' $(2)/run.log && [ $$status -eq 0 ] || { tail -5 $(2)/run.log; exit 1; }
+endef
+
+check-reset:
+	$(call reset_run,$(CHECKS_ROOT)/rtl,$(RESET_BUILD)/rtl)
+
+# A copy of the RTL with the reset of the east output buffer's spare entry removed.
+$(RESET_BUILD)/bad/rtl/gse_east_merge.sv: $(CHECKS_CASES)/bad_reset_gse_east_merge.sed $(wildcard $(CHECKS_ROOT)/rtl/*.sv)
+	rm -rf $(RESET_BUILD)/bad/rtl && mkdir -p $(RESET_BUILD)/bad/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(RESET_BUILD)/bad/rtl/
+	sed -i -f $< $@
+	! cmp -s $(CHECKS_ROOT)/rtl/gse_east_merge.sv $@
+
+check-reset-bad: $(RESET_BUILD)/bad/rtl/gse_east_merge.sv
+	$(call reset_run,$(RESET_BUILD)/bad/rtl,$(RESET_BUILD)/bad)
+
+# NEGATIVE TESTS
+# Each check runs on its bad input and must fail there for the reason that the input holds: the
+# exit status of a failed rule (1 for the scripts, 2 for a simulation run through make, where a
+# check that cannot run also gives 2) and the line that names the failed rule.
+# $(1) test name, $(2) line expected in the output, $(3) expected exit status, $(4) command
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/negative
+	@status=0; $(4) > $(CHECKS_BUILD)/negative/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq $(3) ] && grep -Eq '$(2)' $(CHECKS_BUILD)/negative/$(1).log; then \
+	  echo "negative $(1): failed as expected, $$(grep -Em1 '$(2)' $(CHECKS_BUILD)/negative/$(1).log | cut -c1-150)"; \
+	else \
+	  echo "negative $(1): exit status $$status, expected $(3) with '$(2)'"; tail -5 $(CHECKS_BUILD)/negative/$(1).log; exit 1; \
+	fi
+endef
+
+FLOORPLAN_TILE_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level gse_tile --def $(CHECK_TILE_DEF)
+FLOORPLAN_TOP_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level vallenar_gse \
+  --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF)
+
+check-negative:
+	$(call expect_failure,bad_pin_side,^FAIL pin_sides,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_pin_side.defedit)
+	$(call expect_failure,bad_bank_rotated,^FAIL bank_grid,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_bank_rotated.defedit)
+	$(call expect_failure,bad_over_utilisation,^FAIL utilisation,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_over_utilisation.defedit)
+	$(call expect_failure,bad_broken_chain,^FAIL chains,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_broken_chain.defedit)
+	$(call expect_failure,bad_wide_channel,^FAIL channels,1,$(FLOORPLAN_TOP_CHECK) --edits $(CHECKS_CASES)/bad_wide_channel.defedit)
+	$(call expect_failure,bad_reset,reset_xcheck: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-reset-bad)
+	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)
