@@ -3,11 +3,11 @@ module gse_bank_control
   import gse_pkg::*;
 #(
   localparam int READ_GAP = 2 / LANES,
-  localparam int GRID_SLOT = WAVE_GAP + 3,
+  localparam int GRID_SLOT = WAVE_GAP + 4,
   localparam int WEIGHT_STAGE = WAVE_GAP + 1,
   localparam int LOAD_COUNT = (GRID_SLOT - CYCLES_PER_ATOM - 1) / CYCLES_PER_ATOM + 1,
-  localparam int ADDRESS_FIRST = CYCLES_PER_ATOM - 1,
-  localparam int ADDRESS_COUNT = (GRID_SLOT + READ_GAP - ADDRESS_FIRST - 1) / CYCLES_PER_ATOM + 1,
+  localparam int ADDRESS_FIRST = (GRID_SLOT - 2) % CYCLES_PER_ATOM + 1,   // last stage loads just before the first read
+  localparam int ADDRESS_COUNT = (GRID_SLOT - 1 - ADDRESS_FIRST) / CYCLES_PER_ATOM + 1,
   localparam int KX_TAP = (WEIGHT_STAGE - ADDRESS_FIRST - 1) / CYCLES_PER_ATOM
 ) (
   input  logic                  core_clk,

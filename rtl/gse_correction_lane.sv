@@ -6,7 +6,7 @@ module gse_correction_lane
   localparam int XY_STAGE = 2,                     // first atom bank word arrives
   localparam int Z_STAGE = XY_STAGE + READ_GAP,    // second atom bank word arrives
   localparam int SQUARE_STAGE = Z_STAGE + 1,
-  localparam int RANGE_STAGE = Z_STAGE + 3,
+  localparam int RANGE_STAGE = Z_STAGE + 4,
   localparam int HORNER_STAGE = RANGE_STAGE + 1,
   localparam int KERNEL_STAGE = RANGE_STAGE + 6,
   localparam int FORCE_STAGE = KERNEL_STAGE + 1,
@@ -97,8 +97,8 @@ module gse_correction_lane
   logic [2:0][D_W-1:0]          displacement_now;
   logic signed [SQUARE_W:0]     square_next [3];
   logic [2:0][SQUARE_W-1:0]     square;
-  logic                         square_far;
-  logic                         square_active;
+  logic [2:0]                   far;
+  logic [2:0]                   active;
 
   assign displacement_now = {d_z, d_xy[1], d_xy[0]};
 
@@ -106,10 +106,12 @@ module gse_correction_lane
     gse_tile_mul_rne #(
       .A_WIDTH   (D_W),
       .B_WIDTH   (D_W),
+      .SPLIT     (8),
       .SHIFT     (20),
-      .OUT_WIDTH (SQUARE_W + 1)
+      .OUT_WIDTH (SQUARE_W + 1),
+      .STAGES    (3)
     ) u_mul (
-      .stage_clk (atom_clk[SQUARE_STAGE]),
+      .stage_clk (atom_clk[SQUARE_STAGE+1:SQUARE_STAGE]),
       .a         (displacement_now[axis]),
       .b         (displacement_now[axis]),
       .addend    ('0),
@@ -117,20 +119,22 @@ module gse_correction_lane
     );
   end
 
-  logic first_far;
-  logic first_active;
-
   always_ff @(posedge atom_clk[SQUARE_STAGE]) begin
-    first_far <= far_xy | far_z;
-    first_active <= pair_z_active;
+    far[0] <= far_xy | far_z;
+    active[0] <= pair_z_active;
   end
 
   always_ff @(posedge atom_clk[SQUARE_STAGE+1]) begin
+    far[1] <= far[0];
+    active[1] <= active[0];
+  end
+
+  always_ff @(posedge atom_clk[SQUARE_STAGE+2]) begin
     for (int axis = 0; axis < 3; axis++) begin
       square[axis] <= square_next[axis][SQUARE_W-1:0];
     end
-    square_far <= first_far;
-    square_active <= first_active;
+    far[2] <= far[1];
+    active[2] <= active[1];
   end
 
   // R SQUARED, CUT-OFF AND SEGMENT
@@ -153,7 +157,7 @@ module gse_correction_lane
   logic [COEF_W-1:0]       horner_start;
 
   always_ff @(posedge atom_clk[RANGE_STAGE]) begin
-    kernel_active[0] <= square_active & !square_far & (r2[R2_W-1:22] == '0);
+    kernel_active[0] <= active[2] & !far[2] & (r2[R2_W-1:22] == '0);
     segment[0] <= r2[21:19];
     argument[0] <= {~r2[18], r2[17:1]};
     horner_start <= coefficient(kernel, r2[21:19], KERNEL_TERMS - 1);
@@ -188,8 +192,10 @@ module gse_correction_lane
     gse_tile_mul_rne #(
       .A_WIDTH   (COEF_W),
       .B_WIDTH   (COEF_W),
+      .SPLIT     (6),
       .SHIFT     (18),
-      .OUT_WIDTH (COEF_W)
+      .OUT_WIDTH (COEF_W),
+      .STAGES    (2)
     ) u_mul (
       .stage_clk (atom_clk[HORNER_STAGE+2*j]),
       .a         (horner_in[j]),
@@ -223,8 +229,10 @@ module gse_correction_lane
     gse_tile_mul_rne #(
       .A_WIDTH   (COEF_W),
       .B_WIDTH   (D_W),
+      .SPLIT     (8),
       .SHIFT     (15),
-      .OUT_WIDTH (SCALED_W)
+      .OUT_WIDTH (SCALED_W),
+      .STAGES    (2)
     ) u_mul (
       .stage_clk (atom_clk[FORCE_STAGE]),
       .a         (kernel_value),

@@ -4,7 +4,7 @@ module gse_gather
 #(
   localparam int WEIGHT_STAGE = WAVE_GAP + 1,      // weight wave in its register
   localparam int PRODUCT_STAGE = WAVE_GAP + 3,     // first cycle of the weight triple products
-  localparam int PHI_STAGE = WAVE_GAP + 5,         // first cycle of the potential products
+  localparam int PHI_STAGE = WAVE_GAP + 6,         // first cycle of the potential products
   localparam int TERM_W = PHI_W + COEF_W - 15
 ) (
   input  logic [SUM_GAP:1]                       atom_stage,
@@ -38,9 +38,10 @@ module gse_gather
   gse_tile_mul_rne #(
     .A_WIDTH   (COEF_W),
     .B_WIDTH   (COEF_W),
-    .SPLIT     (COEF_W / 2),
+    .SPLIT     (3),
     .SHIFT     (15),
-    .OUT_WIDTH (COEF_W)
+    .OUT_WIDTH (COEF_W),
+    .STAGES    (2)
   ) u_wxy (
     .stage_clk (atom_clk[WEIGHT_STAGE]),
     .a         (wx),
@@ -52,9 +53,10 @@ module gse_gather
   gse_tile_mul_rne #(
     .A_WIDTH   (COEF_W),
     .B_WIDTH   (COEF_W),
-    .SPLIT     (COEF_W / 2),
+    .SPLIT     (3),
     .SHIFT     (15),
-    .OUT_WIDTH (COEF_W)
+    .OUT_WIDTH (COEF_W),
+    .STAGES    (2)
   ) u_dxy (
     .stage_clk (atom_clk[WEIGHT_STAGE]),
     .a         (dx),
@@ -66,9 +68,10 @@ module gse_gather
   gse_tile_mul_rne #(
     .A_WIDTH   (COEF_W),
     .B_WIDTH   (COEF_W),
-    .SPLIT     (COEF_W / 2),
+    .SPLIT     (3),
     .SHIFT     (15),
-    .OUT_WIDTH (COEF_W)
+    .OUT_WIDTH (COEF_W),
+    .STAGES    (2)
   ) u_xdy (
     .stage_clk (atom_clk[WEIGHT_STAGE]),
     .a         (wx),
@@ -107,7 +110,8 @@ module gse_gather
       .queue_clk    (span_clk[WEIGHT_STAGE+1]),
       .queue_load   (atom_stage[WEIGHT_STAGE+1]),
       .product_clk  (span_clk[PRODUCT_STAGE]),
-      .weight_clk   (span_clk[PRODUCT_STAGE+1]),
+      .sum_clk      (span_clk[PRODUCT_STAGE+1]),
+      .weight_clk   (span_clk[PRODUCT_STAGE+2]),
       .phi_clk      (span_clk[PHI_STAGE]),
       .term_clk     (span_clk[PHI_STAGE+1]),
       .phi_half     (phi_half[lane]),

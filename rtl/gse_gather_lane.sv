@@ -8,6 +8,7 @@ module gse_gather_lane
   input  logic                         queue_clk,
   input  logic                         queue_load,
   input  logic                         product_clk,
+  input  logic                         sum_clk,
   input  logic                         weight_clk,
   input  logic                         phi_clk,
   input  logic                         term_clk,
@@ -63,10 +64,12 @@ module gse_gather_lane
     gse_tile_mul_rne #(
       .A_WIDTH   (COEF_W),
       .B_WIDTH   (COEF_W),
+      .SPLIT     (6),
       .SHIFT     (15),
-      .OUT_WIDTH (COEF_W)
+      .OUT_WIDTH (COEF_W),
+      .STAGES    (3)
     ) u_mul (
-      .stage_clk (product_clk),
+      .stage_clk ({sum_clk, product_clk}),
       .a         (factor_a[c]),
       .b         (factor_b[c]),
       .addend    ('0),
@@ -85,9 +88,10 @@ module gse_gather_lane
     gse_tile_mul_rne #(
       .A_WIDTH   (PHI_W),
       .B_WIDTH   (COEF_W),
-      .SPLIT     (COEF_W / 2),
+      .SPLIT     (6),
       .SHIFT     (15),
-      .OUT_WIDTH (TERM_W)
+      .OUT_WIDTH (TERM_W),
+      .STAGES    (2)
     ) u_mul (
       .stage_clk (phi_clk),
       .a         (phi),

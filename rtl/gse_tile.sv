@@ -59,7 +59,7 @@ module gse_tile
   input  logic [1:0]            tile_y
 );
 
-  localparam int GRID_SLOT = WAVE_GAP + 3;
+  localparam int GRID_SLOT = WAVE_GAP + 4;
   localparam int SPAN_FIRST = WAVE_GAP + 2;
   localparam int ACC_STAGE = SUM_GAP - CYCLES_PER_ATOM;
   localparam int LOAD_COUNT = (GRID_SLOT - CYCLES_PER_ATOM - 1) / CYCLES_PER_ATOM + 1;

@@ -3,10 +3,10 @@ module gse_tile_control
   import gse_pkg::*;
 #(
   localparam int READ_GAP = 2 / LANES,                  // cycles between the two reads of a bank
-  localparam int GRID_SLOT = WAVE_GAP + 3,              // first grid bank access of an atom
+  localparam int GRID_SLOT = WAVE_GAP + 4,              // first grid bank access of an atom
   localparam int SPAN_FIRST = WAVE_GAP + 2,             // z weight queue of the gather lanes
   localparam int ACC_STAGE = SUM_GAP - CYCLES_PER_ATOM, // first accumulation of the gather
-  localparam int CLOCKED_LAST = 15 + READ_GAP,          // last stage of the pair correction
+  localparam int CLOCKED_LAST = 16 + READ_GAP,          // last stage of the pair correction
   localparam int LOAD_COUNT = (GRID_SLOT - CYCLES_PER_ATOM - 1) / CYCLES_PER_ATOM + 1
 ) (
   input  logic                       core_clk,
