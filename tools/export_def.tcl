@@ -1,0 +1,2 @@
+read_db $::env(EXPORT_ODB)
+write_def $::env(EXPORT_DEF)

@@ -1,0 +1,34 @@
+# Steps that only the top level (vallenar_gse) has. Included by tools/flow.mk
+# when LEVEL is vallenar_gse; uses its variables.
+
+.PHONY: flat_timing top_picture
+
+# FLAT TIMING
+# The top's final netlist with the tile's netlist and one SPEF per tile copy,
+# one corner per laypnr session.
+FLAT_CORNERS = SS FF
+
+flat_timing:
+	@mkdir -p $(LEVEL_BUILD)/flat
+	@set -e; for corner in $(FLAT_CORNERS); do \
+	  echo "$(LEVEL) flat timing: $$corner"; \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(LEVEL_BUILD)/flat/$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl > $(LEVEL_BUILD)/flat/flat_$$corner.log 2>&1 \
+	    || { tail -5 $(LEVEL_BUILD)/flat/flat_$$corner.log; exit 1; }; \
+	  grep '^FIGURE' $(LEVEL_BUILD)/flat/flat_$$corner.log; \
+	done
+
+# PICTURES
+# The top's M8/M9 mesh covers the whole die, so its pictures come from the
+# level's own script, in a GUI session that can hide layers and draw a heat map.
+TOP_PICTURE_STAGE ?= place
+TOP_PICTURE_MAP ?= Placement Density
+
+top_picture:
+	TECH_LEF='$(call orfs_var,TECH_LEF)' SC_LEF='$(call orfs_var,SC_LEF)' \
+	ADDITIONAL_LEFS='$(call orfs_var,ADDITIONAL_LEFS)' \
+	DEF_FILE=$(LEVEL_BUILD)/$(TOP_PICTURE_STAGE)/$(LEVEL).def \
+	IMAGE_FILE=$(LEVEL_BUILD)/$(TOP_PICTURE_STAGE)/$(LEVEL).png \
+	HEAT_MAP='$(TOP_PICTURE_MAP)' HIDE_SIGNALS=1 IMAGE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(LEVEL_DIR)/picture.tcl \
+	  > $(LEVEL_BUILD)/$(TOP_PICTURE_STAGE)/top_picture.log 2>&1
