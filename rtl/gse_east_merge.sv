@@ -78,11 +78,46 @@ module gse_east_merge
   end
 
   // ROW MERGE
-  logic                  total_clk;
-  logic                  total_valid;
-  logic                  total_late;
-  logic [CHARGE_W-1:0]   total_charge;
-  logic [3:0][SUM_W-1:0] total_sum;
+  // The charge's radix-4 digits are formed beside the row adder, in two copies for each component
+  // (low and high half of the rows), to keep the select fanout of the charge product low.
+  localparam int DIGITS = (CHARGE_W + 1) / 2;
+  localparam int ONE = 0;
+  localparam int TWO = 1;
+  localparam int NEGATIVE = 2;
+
+  logic                                total_clk;
+  logic                                total_valid;
+  logic                                total_late;
+  logic [3:0][1:0][DIGITS-1:0][2:0]    total_digits;   // component, half, Booth digit, select
+  logic [3:0][SUM_W-1:0]               total_sum;
+
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(input logic [CHARGE_W-1:0] value);
+    logic [2*DIGITS-1:0] extended;
+    logic                high;
+    logic                middle;
+    logic                low;
+    extended = {{(2*DIGITS-CHARGE_W){value[CHARGE_W-1]}}, value};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      high = extended[2 * digit + 1];
+      middle = extended[2 * digit];
+      low = (digit == 0) ? 1'b0 : extended[2 * digit - 1];
+      booth_digits[digit][ONE] = middle ^ low;
+      booth_digits[digit][TWO] = (high & ~middle & ~low) | (~high & middle & low);
+      booth_digits[digit][NEGATIVE] = high & ~(middle & low);
+    end
+  endfunction
+
+  function automatic logic [SUM_W-1:0] row_total(input logic [ROWS-1:0][SUM_W-1:0] sums);
+    logic [SUM_W-1:0] first_sum;
+    logic [SUM_W-1:0] first_carry;
+    logic [SUM_W-1:0] second_sum;
+    logic [SUM_W-1:0] second_carry;
+    first_sum = sums[0] ^ sums[1] ^ sums[2];
+    first_carry = ((sums[0] & sums[1]) | (sums[0] & sums[2]) | (sums[1] & sums[2])) << 1;
+    second_sum = first_sum ^ first_carry ^ sums[3];
+    second_carry = ((first_sum & first_carry) | (first_sum & sums[3]) | (first_carry & sums[3])) << 1;
+    return SUM_W'(prefix_sum(PRODUCT_W'(second_sum), PRODUCT_W'(second_carry)));
+  endfunction
 
   gse_clock_gate u_total_gate (
     .clk       (clk),
@@ -93,10 +128,11 @@ module gse_east_merge
 
   always_ff @(posedge total_clk) begin
     total_late <= receive_late;
-    total_charge <= receive_charge;
     for (int component = 0; component < 4; component++) begin
-      total_sum[component] <= receive_sum[0][component] + receive_sum[1][component]
-                            + receive_sum[2][component] + receive_sum[3][component];
+      total_digits[component][0] <= booth_digits(receive_charge);
+      total_digits[component][1] <= booth_digits(receive_charge);
+      total_sum[component] <= row_total({receive_sum[3][component], receive_sum[2][component],
+                                         receive_sum[1][component], receive_sum[0][component]});
     end
   end
 
@@ -109,18 +145,89 @@ module gse_east_merge
   end
 
   // PARTIAL PRODUCTS
-  // The charge is split into an unsigned low part and a signed high part, so that the 40 x 13
-  // product takes two stages.
-  localparam int CHARGE_LOW_W = 7;
-  localparam int CHARGE_HIGH_W = CHARGE_W - CHARGE_LOW_W;
-  localparam int PART_LOW_W = SUM_W + CHARGE_LOW_W;
-  localparam int PART_HIGH_W = SUM_W + CHARGE_HIGH_W;
+  // S * q in carry-save form. Each Booth row has its sign bit inverted; the negated sum of those
+  // offsets and the last digit's +1 share one constant row.
+  localparam int ROW_W = SUM_W + 1;
+  localparam int PRODUCT_ROWS = DIGITS + 1;
+  localparam logic [CHARGE_W-1:0] SIGN_CONSTANT = sign_constant();
+
+  function automatic logic [CHARGE_W-1:0] sign_constant();
+    logic [CHARGE_W-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (CHARGE_W'(1) << (2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam int LOW_W = ROW_W / 2;
+
+  function automatic logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] booth_rows(input logic [SUM_W-1:0] sum,
+                                                                        input logic [1:0][DIGITS-1:0][2:0] digits);
+    logic [ROW_W-1:0] single;
+    logic [ROW_W-1:0] double;
+    logic [ROW_W-1:0] row;
+    logic [2:0][ROW_W-1:0] select;
+    single = {sum[SUM_W-1], sum};
+    double = {sum, 1'b0};
+    booth_rows = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        select[kind] = {{(ROW_W-LOW_W){digits[1][digit][kind]}}, {LOW_W{digits[0][digit][kind]}}};
+      end
+      row = (select[ONE] & single) | (select[TWO] & double);
+      row = row ^ select[NEGATIVE];
+      row[ROW_W-1] = ~row[ROW_W-1];
+      booth_rows[digit] = PRODUCT_W'(row) << (2 * digit);
+      if (digit > 0) begin
+        booth_rows[digit][2 * digit - 2] = digits[0][digit - 1][NEGATIVE];
+      end
+    end
+    booth_rows[DIGITS] = PRODUCT_W'(SIGN_CONSTANT) << SUM_W;
+    booth_rows[DIGITS][2 * DIGITS - 2] = digits[0][DIGITS-1][NEGATIVE];
+  endfunction
+
+  function automatic logic [1:0][PRODUCT_W-1:0] compress(input logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] rows_in);
+    logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] work;
+    logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] next;
+    logic [PRODUCT_W-1:0]                   a;
+    logic [PRODUCT_W-1:0]                   b;
+    logic [PRODUCT_W-1:0]                   c;
+    int                                     count;
+    int                                     next_count;
+    work = rows_in;
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < PRODUCT_ROWS; level++) begin
+      if (count > 2) begin
+        next = '0;
+        next_count = 0;
+        for (int group = 0; group < PRODUCT_ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            a = work[3 * group];
+            b = work[3 * group + 1];
+            c = work[3 * group + 2];
+            next[next_count] = a ^ b ^ c;
+            next[next_count + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            next_count = next_count + 2;
+          end
+        end
+        for (int index = 0; index < PRODUCT_ROWS; index++) begin
+          if (index >= 3 * (count / 3) && index < count) begin
+            next[next_count] = work[index];
+            next_count = next_count + 1;
+          end
+        end
+        work = next;
+        count = next_count;
+      end
+    end
+    return {work[1], work[0]};
+  endfunction
 
   logic                             part_clk;
   logic                             part_valid;
   logic                             part_late;
-  logic [3:0][PART_LOW_W-1:0]       part_low;
-  logic [3:0][PART_HIGH_W-1:0]      part_high;
+  logic [3:0][1:0][PRODUCT_W-1:0]   part;
 
   gse_clock_gate u_part_gate (
     .clk       (clk),
@@ -132,10 +239,7 @@ module gse_east_merge
   always_ff @(posedge part_clk) begin
     part_late <= total_late;
     for (int component = 0; component < 4; component++) begin
-      part_low[component] <= PART_LOW_W'($signed(total_sum[component])
-                                         * $signed({1'b0, total_charge[CHARGE_LOW_W-1:0]}));
-      part_high[component] <= PART_HIGH_W'($signed(total_sum[component])
-                                           * $signed(total_charge[CHARGE_W-1:CHARGE_LOW_W]));
+      part[component] <= compress(booth_rows(total_sum[component], total_digits[component]));
     end
   end
 
@@ -163,8 +267,7 @@ module gse_east_merge
   always_ff @(posedge product_clk) begin
     product_late <= part_late;
     for (int component = 0; component < 4; component++) begin
-      product[component] <= PRODUCT_W'($signed(part_low[component]))
-                          + (PRODUCT_W'($signed(part_high[component])) << CHARGE_LOW_W);
+      product[component] <= prefix_sum(part[component][0], part[component][1]);
     end
   end
 
@@ -176,28 +279,87 @@ module gse_east_merge
     end
   end
 
+  // PREFIX ADDER
+  // Kogge-Stone, written out because synthesis makes slow chains of a plain sum at this clock.
+  function automatic logic [PRODUCT_W-1:0] prefix_sum(input logic [PRODUCT_W-1:0] a, input logic [PRODUCT_W-1:0] b);
+    logic [PRODUCT_W-1:0] generate_bits;
+    logic [PRODUCT_W-1:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < PRODUCT_W; distance = 2 * distance) begin
+      for (int index = PRODUCT_W - 1; index >= distance; index--) begin
+        generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - distance]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[PRODUCT_W-2:0], 1'b0};
+  endfunction
+
+  // SHIFT
+  // The output shift is static between commits. Each component takes two copies of it, because
+  // every shift bit steers a whole row of the shifter.
+  logic                           shift_clk;
+  logic                           shift_valid;
+  logic                           shift_late;
+  logic [3:0]                     shift_late_copy;   // one per component, for the data selects
+  logic [3:0][1:0][SHIFT_W-1:0]   shift_copy;      // component, half of the shifter
+  logic [3:0][PRODUCT_W-FORCE_W-1:0] fit_mask;     // component; bit k set when k >= shift
+  logic [3:0][FORCE_W-1:0]        force_next;
+
+  always_ff @(posedge align_clk) begin
+    shift_copy <= {8{output_shift}};
+    for (int component = 0; component < 4; component++) begin
+      for (int bit_index = 0; bit_index < PRODUCT_W - FORCE_W; bit_index++) begin
+        fit_mask[component][bit_index] <= (bit_index >= int'(output_shift));
+      end
+    end
+  end
+
+  gse_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (product_valid & ~stall),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift_late <= product_late;
+    shift_late_copy <= {4{product_late}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shift_valid <= 1'b0;
+    end else if (~stall) begin
+      shift_valid <= product_valid;
+    end
+  end
+
+  for (genvar component = 0; component < 4; component++) begin : g_round
+    gse_top_rne_sat u_rne_sat (
+      .clk      (shift_clk),
+      .value    (product[component]),
+      .shift    (shift_copy[component]),
+      .fit_mask (fit_mask[component]),
+      .result   (force_next[component])
+    );
+  end
+
   // ROUND AND SATURATE
   // A late record skips the force register and enters the output buffer straight from the
   // rounding logic. Its predecessor entered the buffer a cycle earlier, so the two never meet.
   logic                        force_clk;
   logic                        force_valid;
   logic                        late_now;
+  logic [3:0]                  late_select;
   logic [3:0][FORCE_W-1:0]     force_value;
-  logic [3:0][FORCE_W-1:0]     force_next;
 
-  for (genvar component = 0; component < 4; component++) begin : g_round
-    gse_top_rne_sat u_rne_sat (
-      .value  (product[component]),
-      .shift  (output_shift),
-      .result (force_next[component])
-    );
-  end
-
-  assign late_now = product_valid & product_late;
+  assign late_now = shift_valid & shift_late;
+  assign late_select = {4{shift_valid}} & shift_late_copy;
 
   gse_clock_gate u_force_gate (
     .clk       (clk),
-    .enable    (product_valid & ~product_late & ~stall),
+    .enable    (shift_valid & ~shift_late & ~stall),
     .scan_en   (scan_en),
     .gated_clk (force_clk)
   );
@@ -210,7 +372,7 @@ module gse_east_merge
     if (reset) begin
       force_valid <= 1'b0;
     end else if (~stall) begin
-      force_valid <= product_valid & ~product_late;
+      force_valid <= shift_valid & ~shift_late;
     end
   end
 
@@ -229,7 +391,12 @@ module gse_east_merge
   logic [4*FORCE_W-1:0]    spare_data;
 
   assign arrive = force_valid | late_now;
-  assign arrive_data = late_now ? force_next : force_value;
+  always_comb begin
+    for (int component = 0; component < 4; component++) begin
+      arrive_data[component*FORCE_W +: FORCE_W] = late_select[component] ? force_next[component]
+                                                                          : force_value[component];
+    end
+  end
   assign push = arrive & ~stall;
   assign head_free = ~east_tvalid | east_tready;
   assign head_load = head_free & (spare_valid | push);
@@ -249,8 +416,18 @@ module gse_east_merge
     .gated_clk (spare_clk)
   );
 
+  // A late record's force comes last in the cycle, so it passes one select only.
+  logic [3:0]              head_from_late;
+  logic [4*FORCE_W-1:0]    head_other;
+
+  assign head_from_late = late_select & {4{~spare_valid}};
+  assign head_other = spare_valid ? spare_data : force_value;
+
   always_ff @(posedge head_clk) begin
-    east_tdata <= spare_valid ? spare_data : arrive_data;
+    for (int component = 0; component < 4; component++) begin
+      east_tdata[component*FORCE_W +: FORCE_W] <= head_from_late[component] ? force_next[component]
+                                                                            : head_other[component*FORCE_W +: FORCE_W];
+    end
   end
 
   always_ff @(posedge spare_clk) begin

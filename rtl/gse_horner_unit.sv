@@ -5,7 +5,7 @@ module gse_horner_unit
   input  logic                                clk,
   input  logic                                stall,
   input  logic                                scan_en,
-  input  logic [3:0][COEF_W-1:0]              argument,          // h of step j, aligned with its multiply
+  input  logic [3:0][COEF_W/2-1:0][2:0]       argument,          // Booth digits of h for step j, aligned with its multiply
   input  logic [COEF_W-1:0]                   lead_coefficient,  // c[4] of W or D, for step 0
   input  logic [3:0][COEF_W-1:0]              step_coefficient,  // c[3 - j] for step j, aligned with its product register
   output logic [COEF_W-1:0]                   weight_value,

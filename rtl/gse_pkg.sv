@@ -56,7 +56,7 @@ package gse_pkg;
   // PIPELINE OFFSETS, in core cycles that are not frozen
   localparam int WAVE_GAP = 9;                    // weight wave reaches a tile this long after the atom wave
   localparam int SUM_GAP = 17 + CYCLES_PER_ATOM;  // sum_in of the atom reaches the tile this long after the atom wave
-  localparam int LATENCY = 30 + CYCLES_PER_ATOM;  // last beat accepted to force record presented
+  localparam int LATENCY = 31 + CYCLES_PER_ATOM;  // last beat accepted to force record presented
 
   // SCAN
   localparam int TILE_CORE_CHAINS = 8;

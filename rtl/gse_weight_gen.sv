@@ -24,15 +24,20 @@ module gse_weight_gen
 
   // LAUNCH STAGE
   // A copy of the input stage's launch register, loaded with it, so that the multipliers do not
-  // load the atom wave's registers.
-  logic                   launching;
-  logic                   argument_clk;
-  logic                   stage_clk;
-  logic [2:0][COEF_W-1:0] argument_now;
-  logic [1:0]             base_y_now;
-  logic                   first_phase;      // the record was launched in the previous cycle
-  logic                   atom_now;
-  logic [3:0][COEF_W-1:0] lead_coefficient;
+  // load the atom wave's registers. Every Horner pipeline gets its own copy of the digits and of
+  // the leading coefficient, because each bit drives a whole row of the product.
+  localparam int DIGITS = COEF_W / 2;
+
+  logic                                   launching;
+  logic                                   argument_clk;
+  logic                                   stage_clk;
+  logic [2:0][3:0][DIGITS-1:0][2:0]       argument_first;     // axis, offset, Booth digit, select
+  logic [3:1][2:0][3:0][DIGITS-1:0][2:0]  argument_later;     // step, axis, offset
+  logic [3:1][2:0][DIGITS-1:0][2:0]       argument_pass;      // step, axis: the stage before the step's copies
+  logic [1:0]                             base_y_now;
+  logic                                   first_phase;        // the record was launched in the previous cycle
+  logic                                   atom_now;
+  logic [2:0][3:0][COEF_W-1:0]            lead_coefficient;   // axis, offset
 
   assign launching = launch_ready & ~reset;
 
@@ -50,10 +55,30 @@ module gse_weight_gen
     .gated_clk (stage_clk)
   );
 
+  // BOOTH DIGITS
+  // h is the same for every step and polynomial of an axis, so its radix-4 digits are formed once
+  // here. A digit selects one or two times the accumulator and may negate it.
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(input logic [COEF_W-1:0] value);
+    logic high;
+    logic middle;
+    logic low;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      high = value[2 * digit + 1];
+      middle = value[2 * digit];
+      low = (digit == 0) ? 1'b0 : value[2 * digit - 1];
+      booth_digits[digit][0] = middle ^ low;
+      booth_digits[digit][1] = (high & ~middle & ~low) | (~high & middle & low);
+      booth_digits[digit][2] = high & ~(middle & low);
+    end
+  endfunction
+
   // h = p[19:2] - 2**17 only inverts the top bit.
   always_ff @(posedge argument_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      argument_now[axis] <= {~record_pos[axis*POS_W + 19], record_pos[axis*POS_W + 2 +: COEF_W-1]};
+      for (int offset = 0; offset < 4; offset++) begin
+        argument_first[axis][offset] <= booth_digits({~record_pos[axis*POS_W + 19],
+                                                        record_pos[axis*POS_W + 2 +: COEF_W-1]});
+      end
     end
     base_y_now <= record_pos[POS_W + 20 +: 2] - 2'd1;
   end
@@ -63,21 +88,33 @@ module gse_weight_gen
   always_ff @(posedge stage_clk) begin
     first_phase <= launching;
     atom_now <= launching & (record_kind == KIND_ATOM);
-    for (int offset = 0; offset < 4; offset++) begin
-      lead_coefficient[offset] <= launching ? coefficients[offset][WEIGHT_TERMS-1]
-                                            : coefficients[4 + offset][WEIGHT_TERMS-1];
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        lead_coefficient[axis][offset] <= launching ? coefficients[offset][WEIGHT_TERMS-1]
+                                                    : coefficients[4 + offset][WEIGHT_TERMS-1];
+      end
     end
   end
 
-  // SHARED DELAY LINES
-  logic [6:1][2:0][COEF_W-1:0]   argument_line;
+  // DELAY LINES
   logic                          derivative_now;
   logic [6:1]                    derivative_line;
   logic [OUTPUT_DELAY:1]         valid_line;
   logic [OUTPUT_DELAY:1][1:0]    base_y_line;
 
   always_ff @(posedge stage_clk) begin
-    argument_line <= {argument_line[5:1], argument_now};
+    for (int axis = 0; axis < 3; axis++) begin
+      argument_pass[1][axis] <= argument_first[axis][0];
+      argument_pass[2][axis] <= argument_later[1][axis][0];
+      argument_pass[3][axis] <= argument_later[2][axis][0];
+    end
+    for (int step = 1; step < 4; step++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          argument_later[step][axis][offset] <= argument_pass[step][axis];
+        end
+      end
+    end
     derivative_line <= {derivative_line[5:1], derivative_now};
     base_y_line <= {base_y_line[OUTPUT_DELAY-1:1], base_y_now};
   end
@@ -117,8 +154,9 @@ module gse_weight_gen
         .clk              (clk),
         .stall            (stall),
         .scan_en          (scan_en),
-        .argument         ({argument_line[6][axis], argument_line[4][axis], argument_line[2][axis], argument_now[axis]}),
-        .lead_coefficient (lead_coefficient[offset]),
+        .argument         ({argument_later[3][axis][offset], argument_later[2][axis][offset],
+                             argument_later[1][axis][offset], argument_first[axis][offset]}),
+        .lead_coefficient (lead_coefficient[axis][offset]),
         .step_coefficient (step_coefficient[offset]),
         .weight_value     (weight_value[axis][offset]),
         .derivative_value (derivative_value[axis][offset])
