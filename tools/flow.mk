@@ -199,3 +199,9 @@ endef
 
 clean_level:
 	rm -rf $(LEVEL_BUILD)
+
+# TOP LEVEL
+# Flat timing and the top's own pictures.
+ifeq ($(LEVEL),vallenar_gse)
+include $(TOOLS_DIR)/flow_top.mk
+endif

@@ -1,7 +1,12 @@
-# Steps that only the top level (vallenar_gse) has. Included by tools/flow.mk
-# when LEVEL is vallenar_gse; uses its variables.
+# Steps and settings that only the top level (vallenar_gse) has. Included by
+# tools/flow.mk when LEVEL is vallenar_gse; uses its variables.
 
 .PHONY: flat_timing top_picture
+
+# REPAIR SETTINGS
+# Set once on the floorplan and kept in the database for the later stages.
+export PRE_FLOORPLAN_TCL = $(TOOLS_DIR)/top_floorplan_pre.tcl
+FLOW_FILES += $(TOOLS_DIR)/flow_top.mk $(TOOLS_DIR)/top_floorplan_pre.tcl
 
 # FLAT TIMING
 # The top's final netlist with the tile's netlist and one SPEF per tile copy,

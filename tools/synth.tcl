@@ -59,7 +59,13 @@ close $sdc_file
 read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort [env_or SYNTH_EFFORT medium]
+# SYNTH_STAGES names a folder for the inner stages that guide the equivalence
+# check. Writing them leaves the netlist unchanged.
+set build_options [list -effort [env_or SYNTH_EFFORT medium]]
+if {[env_or SYNTH_STAGES ""] ne ""} {
+  lappend build_options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$build_options
 
 # REPORTS
 report_cell_usage > $reports/synth_stat.txt
