@@ -60,8 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
-# Hold inside a tile reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 8
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than alone, so 6 ps
+# are kept in hand.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -78,8 +79,9 @@ export SKIP_REPORT_METRICS = 0
 # A stage is run again when one of its own hooks changes.
 export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl scan_swap.tcl)
 export PLACE_HOOKS = $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/place_repair.tcl
-export CTS_HOOKS = $(LEVEL_DIR)/cts_pre.tcl $(LEVEL_DIR)/cts_post.tcl
-export GRT_HOOKS = $(LEVEL_DIR)/route_pre.tcl
+export CTS_HOOKS = $(addprefix $(LEVEL_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl check_ports.tcl) \
+  $(PROJECT_DIR)/tools/hold_repair.tcl
+export GRT_HOOKS = $(LEVEL_DIR)/route_pre.tcl $(PROJECT_DIR)/tools/hold_repair.tcl
 export ROUTE_HOOKS =
 export FINAL_HOOKS =
 export VIEWS_HOOKS = $(LEVEL_DIR)/views.tcl $(VIEWS_SDC_FILE)

@@ -20,10 +20,15 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 # BANKS
-# The banks' supply rails are on M4. M5 straps cross them at the core pitch and
-# meet the M6 straps that pass over the banks.
+# The banks' supply rails are on M4. Four M5 strap pairs cross each bank and
+# meet the M6 straps that pass over it. At the core pitch the fourth pair
+# straddled the bank's edge and got no vias, so the pairs are set 0.6 um in
+# from the bank's west edge at 5.1 um, which ends the last one 0.3 um inside.
+set bank_strap_pitch 5.1
+set bank_strap_offset 0.6
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid banks -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid banks -layer M5 -width $m5_width -spacing $m5_spacing -pitch $bank_strap_pitch \
+  -offset $bank_strap_offset
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

@@ -106,7 +106,7 @@ foreach pin $west_pins {
 
 # NORTH EDGE
 # Controls on M5, from the middle of the edge outwards with the two clocks at
-# the middle, 8 tracks apart and clear of the M5 strap pairs.
+# the middle, 8 tracks apart and at least 0.15 um clear of the M5 strap pairs.
 lassign $m5_straps m5_width m5_spacing m5_pitch m5_offset
 set m5_pair [expr {2 * $m5_width + $m5_spacing}]
 set north_bits {}
@@ -118,7 +118,7 @@ set north_x {}
 for {set step 0} {[llength $north_x] < [llength $north_bits]} {incr step} {
   set x [expr {$middle + (($step % 2 == 0) ? 1 : -1) * (($step + 1) / 2) * 0.384}]
   set from_strap [expr {fmod($x - $core_x0 - $m5_offset + $m5_pitch, $m5_pitch)}]
-  if {$from_strap > $m5_pair + 0.2 && $from_strap < $m5_pitch - 0.2} {
+  if {$from_strap > $m5_pair + 0.15 && $from_strap < $m5_pitch - 0.15} {
     lappend north_x $x
   }
 }

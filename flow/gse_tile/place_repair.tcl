@@ -1,3 +1,46 @@
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# The flow buffers the ports before global placement, and the scan chains are
+# stitched after it, so each scan output meets its last flop directly. Every
+# output port that no buffer or inverter drives gets a buffer beside the pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|HB|INV|TIE)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($pin_x, [$core xMax] - [$port_buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min($pin_y, [$core yMax] - [$port_buffer_master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "place_repair: $added output ports buffered"
+
 # SETUP REPAIR AT PLACEMENT
 # Scan flops arrive after the floorplan's repair, so nothing has sized them
 # for their loads yet. One setup repair here, on ideal clocks, saves the tree

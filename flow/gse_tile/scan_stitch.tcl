@@ -1,7 +1,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The tile's chains are 0 to 7 on core_clk and 8 on ring_clk. A level with chains of its own
+# beside its blocks' sets the first index and the count of core chains.
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)] && $::env(SCAN_FIRST_CHAIN) ne ""} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
 set core_chains 8
-set ring_chain 8
+if {[info exists ::env(SCAN_CORE_CHAINS)] && $::env(SCAN_CORE_CHAINS) ne ""} {
+  set core_chains $::env(SCAN_CORE_CHAINS)
+}
+set ring_chain [expr {$first_chain + $core_chains}]
 set column_width 2.0
 
 # Walks back from a clock pin through buffers, inverters and clock gates to
@@ -139,7 +149,7 @@ set count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  stitch $block $chain [west_to_east [lrange $core_order $first $last] $column_width]
+  stitch $block [expr {$first_chain + $chain}] [west_to_east [lrange $core_order $first $last] $column_width]
 }
 
 # RING CHAIN
