@@ -34,7 +34,7 @@ First review
      - high
      - One-word hold register per bank, loaded in the first frozen cycle and selected in the
        first cycle after the freeze. No bank is enabled in a frozen cycle.
-     - ``test=stall_phase`` (ready low for 1 to 3 cycles at every phase of an atom slot) and
+     - ``test=phases`` (ready low for 1 to 3 cycles at every phase of an atom slot) and
        ``test=backpressure`` runs, bit-exact.
    * - R3
      - ``scan_en`` was registered on its way to the tiles, so the tiles would shift one cycle
@@ -56,7 +56,7 @@ First review
      - medium
      - The stall copies read "not stalled" during core reset and every register that reset
        clears is clocked. ``west_tready`` and ``east_tvalid`` are held low.
-     - ``test=core_reset`` (reset in mid-traffic with ``east_tready`` low) and the four-state
+     - ``test=reset`` (reset in mid-traffic with ``east_tready`` low) and the four-state
        reset simulation.
    * - R6
      - With every tile port registered on both sides the row sum took two cycles per column
@@ -110,8 +110,8 @@ Found while fixing the arithmetic and flow control
      - B is launched one unfrozen cycle later and marked late, and the east strip has one
        register stage that late records skip. The delay never exceeds one cycle, because
        ``west_tready`` is low in the first unfrozen cycle after a freeze.
-     - ``test=gaps`` (a second beat in the first frozen cycle), ``test=backpressure`` runs,
-       and the latency check in every run.
+     - ``test=phases``, which must see a second beat taken in the first frozen cycle,
+       ``test=backpressure`` runs, and the latency check in every run.
 
 Second review
 -------------
@@ -132,15 +132,15 @@ Second review
      - The stall is ``east_tvalid & ~east_tready`` registered at the port, so it rises only
        for a record that is offered and not taken. The two-entry output buffer still covers
        the cycle before the freeze.
-     - ``test=waiting_receiver`` and the output-buffer occupancy check in the back-pressure
-       runs.
+     - ``test=malformed``, whose receiver raises ``east_tready`` only after
+       ``east_tvalid``.
    * - S2
      - A core reset between the two beats of a record, with the sender still offering beat 1,
        could shift the framing of every later record.
      - high
      - Framing by ``west_tlast`` with a held-beat flag: a beat with ``west_tlast`` and no
        held beat 0 is accepted and discarded.
-     - ``test=core_reset`` (reset between the beats, sender running).
+     - ``test=reset`` (reset between the beats, sender running).
    * - S3
      - A pair across a face of the periodic box is 0.5 spacings apart in the grid but 15.5
        apart by an ordinary difference, so its correction was lost.

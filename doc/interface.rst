@@ -196,8 +196,8 @@ is offered and not taken, so such a receiver cannot hang the block. A low ``east
 with ``east_tvalid`` high in cycle t freezes every pipeline register in cycle t + 1, and
 ``west_tready`` falls in cycle t + 2. Records already past the last pipeline stage wait in a
 two-entry output buffer, and a beat taken in the first frozen cycle waits in the record
-register. Latency, counted as the specification defines it, is 32 core cycles for every atom
-record at 2 lanes and 34 at 1 lane.
+register. Latency, counted as the specification defines it, is 33 core cycles for every atom
+record at 2 lanes and 35 at 1 lane.
 
 Ring
 ----

@@ -207,7 +207,7 @@ Pipeline and latency
 
 Latency counts from the core cycle in which ``west_tlast`` is accepted to the cycle in which
 the record's force is first presented on ``east_tdata``, leaving out every cycle in which the
-registered stall is asserted. It is ``LATENCY = 30 + CYCLES_PER_ATOM`` core cycles, 32 at 2
+registered stall is asserted. It is ``LATENCY = 31 + CYCLES_PER_ATOM`` core cycles, 33 at 2
 lanes, against a requirement of at most 36.
 
 For an atom whose atom wave is at a tile's ``atom_in`` pins in cycle T, the weight wave is at
@@ -233,10 +233,10 @@ needs it. Column 0's ``sum_in`` is tied to zero.
      - 25
    * - Column 3 ``sum_out``
      - 26
-   * - East receive, row merge, charge product in two stages, rounding and saturation
-     - 27 to 31
-   * - Force register, record presented
-     - 32
+   * - East receive, row merge, charge product in two stages, output shift, rounding and saturation
+     - 27 to 32
+   * - Force register (skipped by late records), record presented
+     - 33
 
 Atom fields travel one wave ahead of the weights, so bank reads and the pair correction run
 while the weight generator works.
