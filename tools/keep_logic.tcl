@@ -1,0 +1,6 @@
+# laypnr's setup repair rebuilds cones of logic, and on the tile some rebuilt
+# cones changed the next state of registers (u_correction.horner_second[14:17],
+# and sum_out in another run), which the sign-off equivalence check and eqcheck
+# both reported. Keeping the netlist's logic leaves repair with sizing,
+# buffering and threshold swaps only.
+set_opt_config -keep_logic 1
