@@ -77,7 +77,7 @@ export SKIP_REPORT_METRICS = 0
 
 # HOOKS OF EACH STAGE
 # A stage is run again when one of its own hooks changes.
-export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl scan_swap.tcl)
+export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl scan_swap.tcl) $(PROJECT_DIR)/tools/keep_logic.tcl
 export PLACE_HOOKS = $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/place_repair.tcl
 export CTS_HOOKS = $(addprefix $(LEVEL_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl check_ports.tcl) \
   $(PROJECT_DIR)/tools/hold_repair.tcl

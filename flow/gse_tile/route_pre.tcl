@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. .. tools keep_logic.tcl]
+
 # M2 carries the cell pins and rails and M4 the bank pins, so both are eased
 # more than the platform does. M6 over the banks is the only west-east
 # layer there and is left at the platform's adjustment.

@@ -1,0 +1,83 @@
+# CLOCK ARRIVALS
+# Arrivals at the top's core_clk registers and at the tile clock pins, without derates. A tile's
+# own registers follow its pin by its model's clock tree path.
+proc core_clock_arrivals { } {
+  foreach kind {-early -late} {
+    set_timing_derate $kind -cell_delay 1.0
+    set_timing_derate $kind -net_delay 1.0
+  }
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] && \
+         [lsearch [get_full_name [get_property $pin clocks]] core_clk] >= 0 } {
+      lappend registers [get_property $pin arrival_max_rise]
+    }
+  }
+  set tiles [lmap pin [get_pins u_tile_*/core_clk] { get_property $pin arrival_max_rise }]
+  source $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  return [list $registers $tiles]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# TILE CLOCK PINS
+# The tree builder balances the top's registers against the latest register inside each tile,
+# the maximum clock tree path of its model, and judges its wires by the placement. On global
+# routes the top's long trunks come out slower still, and the top's registers ended 115 to 160
+# ps behind the tiles' own. Each tile's core_clk pin gets a chain of buffers that brings the
+# middle of the tile's register arrivals (TILE_CLOCK_INSERTION after its pin) level with the
+# top's registers, timed on global routes.
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+global_route
+estimate_parasitics -global_routing
+lassign [core_clock_arrivals] registers tiles
+set shortfall [expr { [mean $registers] - $::env(TILE_CLOCK_INSERTION) - [mean $tiles] }]
+puts [format "cts_post: on global routes core_clk reaches the top's registers at %.1f ps and the tile pins at %.1f ps" \
+  [mean $registers] [mean $tiles]]
+
+# The first buffer of each chain tells the delay that one buffer adds.
+proc delay_tile_clocks { stage } {
+  set index 0
+  foreach pin [get_pins u_tile_*/core_clk] {
+    set name tile_clock_delay_${index}_$stage
+    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name $name -net_name $name]
+    incr index
+  }
+}
+estimate_parasitics -placement
+set before [mean [lindex [core_clock_arrivals] 1]]
+delay_tile_clocks 0
+estimate_parasitics -placement
+set step [expr { [mean [lindex [core_clock_arrivals] 1]] - $before }]
+set count [expr { max(1, round($shortfall / $step)) }]
+for {set stage 1} {$stage < $count} {incr stage} {
+  delay_tile_clocks $stage
+}
+puts [format "cts_post: %d buffers of %.1f ps before each tile clock pin for %.1f ps" $count $step $shortfall]
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which the SDC reads from the
+# built tree.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK REPORT
+lassign [core_clock_arrivals] registers tiles
+puts [format "cts_post: core_clk at %d top registers from %.1f to %.1f ps, at the tile pins from %.1f to %.1f ps" \
+  [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+  [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+report_clock_skew
+
+# REPAIR
+# Hold repair pads only the ends under the margin, as on the tile.
+source [file join [file dirname [info script]] .. .. tools hold_repair.tcl]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
