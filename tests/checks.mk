@@ -16,9 +16,9 @@ CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,fin
 CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
-  check-negative
+  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative
 
-checks: check-floorplan check-vt check-reset
+checks: check-floorplan check-vt check-reset check-scan check-skew
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -72,6 +72,44 @@ $(RESET_BUILD)/bad/rtl/gse_east_merge.sv: $(CHECKS_CASES)/bad_reset_gse_east_mer
 check-reset-bad: $(RESET_BUILD)/bad/rtl/gse_east_merge.sv
 	$(call reset_run,$(RESET_BUILD)/bad/rtl,$(RESET_BUILD)/bad)
 
+# SCAN FLUSH SIMULATION
+# The latest layout of each level with stitched chains, final if it is newer than the placement.
+CHECK_SCAN_TILE_DEF ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,final/gse_tile.def place/gse_tile.def))
+CHECK_SCAN_TOP_DEF ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def))
+SCAN_SIM = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_sim/run_scan_sim.py
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(SCAN_SIM) --level gse_tile --def $(or $(CHECK_SCAN_TILE_DEF),$(CHECK_TILE_DEF)) --work $(CHECKS_BUILD)/scan/gse_tile
+
+check-scan-top:
+	$(SCAN_SIM) --level vallenar_gse --def $(or $(CHECK_SCAN_TOP_DEF),$(CHECK_TOP_DEF)) \
+	  --tile-def $(or $(CHECK_SCAN_TILE_DEF),$(CHECK_TILE_DEF)) --tile-lef $(CHECK_TILE_LEF) --work $(CHECKS_BUILD)/scan/vallenar_gse
+
+# SKEW ACROSS THE HIERARCHY
+# Over the routed top and its 16 tiles, one corner a session. check-skew-tile reports the tile's
+# own tree, before the top is routed.
+SKEW_TOOL ?= openroad
+SKEW_CORNERS = SS FF
+
+# $(1) level
+define skew_run
+	@set -e; for corner in $(SKEW_CORNERS); do \
+	  mkdir -p $(CHECKS_BUILD)/skew/$(1)_$$corner; \
+	  SKEW_LEVEL=$(1) SKEW_CORNER=$$corner SKEW_OUT=$(CHECKS_BUILD)/skew/$(1)_$$corner \
+	    $(SKEW_TOOL) -no_init -exit $(CHECKS_ROOT)/scripts/check_skew.tcl > $(CHECKS_BUILD)/skew/$(1)_$$corner.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(CHECKS_BUILD)/skew/$(1)_$$corner.log; tail -2 $(CHECKS_BUILD)/skew/$(1)_$$corner.log; exit 1; }; \
+	  grep -E '^(check_skew|FIGURE|PASS)' $(CHECKS_BUILD)/skew/$(1)_$$corner.log; \
+	done
+endef
+
+check-skew:
+	$(call skew_run,vallenar_gse)
+
+check-skew-tile:
+	$(call skew_run,gse_tile)
+
 # NEGATIVE TESTS
 # Each check runs on its bad input and must fail there for the reason that the input holds: the
 # exit status of a failed rule (1 for the scripts, 2 for a simulation run through make, where a
@@ -98,4 +136,10 @@ check-negative:
 	$(call expect_failure,bad_broken_chain,^FAIL chains,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_broken_chain.defedit)
 	$(call expect_failure,bad_wide_channel,^FAIL channels,1,$(FLOORPLAN_TOP_CHECK) --edits $(CHECKS_CASES)/bad_wide_channel.defedit)
 	$(call expect_failure,bad_reset,reset_xcheck: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-reset-bad)
+	$(call expect_failure,bad_scan_enable_open,^FAIL scan_flush gse_tile,1,$(SCAN_SIM) --level gse_tile \
+	  --def $(or $(CHECK_SCAN_TILE_DEF),$(CHECK_TILE_DEF)) --edits $(CHECKS_CASES)/bad_scan_enable_open.defedit \
+	  --work $(CHECKS_BUILD)/negative/bad_scan_enable_open)
+	$(call expect_failure,bad_skew,^FAIL check_skew: core_clk skew,1,SKEW_LEVEL=gse_tile SKEW_CORNER=SS \
+	  SKEW_OUT=$(CHECKS_BUILD)/negative/bad_skew SKEW_EXTRA_TCL=$(CHECKS_CASES)/bad_skew.tcl \
+	  $(SKEW_TOOL) -no_init -exit $(CHECKS_ROOT)/scripts/check_skew.tcl)
 	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)
