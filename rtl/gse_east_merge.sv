@@ -397,10 +397,12 @@ module gse_east_merge
                                                                           : force_value[component];
     end
   end
+  // east_tready arrives late in the cycle, so it selects data and stays out of both gate enables.
+  // The spare entry takes every pushed record and counts only when spare_valid says so.
   assign push = arrive & ~stall;
   assign head_free = ~east_tvalid | east_tready;
-  assign head_load = head_free & (spare_valid | push);
-  assign spare_load = push & (spare_valid | ~head_free);
+  assign head_load = spare_valid | push;
+  assign spare_load = push;
 
   gse_clock_gate u_head_gate (
     .clk       (clk),
@@ -425,8 +427,10 @@ module gse_east_merge
 
   always_ff @(posedge head_clk) begin
     for (int component = 0; component < 4; component++) begin
-      east_tdata[component*FORCE_W +: FORCE_W] <= head_from_late[component] ? force_next[component]
-                                                                            : head_other[component*FORCE_W +: FORCE_W];
+      if (head_free) begin
+        east_tdata[component*FORCE_W +: FORCE_W] <= head_from_late[component] ? force_next[component]
+                                                                              : head_other[component*FORCE_W +: FORCE_W];
+      end
     end
   end
 
