@@ -23,6 +23,7 @@ module gse_tb;
     logic [255:0] data;
     logic last;
     int gap;
+    logic drop;                            // a load that a core reset will drop in flight
   } beat_t;
 
   typedef struct {
@@ -113,6 +114,7 @@ module gse_tb;
   expect_t expect_queue [$];
   int atoms_accepted = 0;
   int loads_accepted = 0;
+  int loads_dropped = 0;
   int discarded = 0;
 
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -139,6 +141,13 @@ module gse_tb;
   int presented_cycles [$];
 
   logic east_matched = 1'b0;
+
+  // freeze placement, by the active cycles since the last west_tlast beat or, past the slot
+  // phases, at a beat 0 whose second beat follows at once
+  int freeze_target = -1;
+  int freeze_length = 0;
+  int freeze_hits [CYCLES_PER_ATOM + 1][3] = '{default: '{default: 0}};
+  int last_tlast_active = 0;
   logic commit_watch = 1'b0;
   int commit_edge = 0;
 
@@ -177,8 +186,12 @@ module gse_tb;
     end
   endfunction
 
-  function automatic void take_record(logic [255:0] beat0, logic [255:0] beat1);
+  function automatic void take_record(logic [255:0] beat0, logic [255:0] beat1, logic drop);
     expect_t entry;
+    if (drop) begin
+      loads_dropped++;
+      return;
+    end
     case (beat0[1:0])
       KIND_ATOM: begin
         entry.force_value = force_record(beat0, beat1);
@@ -207,13 +220,13 @@ module gse_tb;
     endcase
   endfunction
 
-  function automatic void take_beat(logic [255:0] data, logic last);
+  function automatic void take_beat(logic [255:0] data, logic last, logic drop);
     if (!last) begin
       held_beat0 = data;
       held_valid = 1'b1;
     end else if (held_valid) begin
       held_valid = 1'b0;
-      take_record(held_beat0, data);
+      take_record(held_beat0, data, drop);
     end else begin
       discarded++;
     end
@@ -251,6 +264,17 @@ module gse_tb;
     west_tlast = current_valid ? current.last : 1'($urandom);
     west_tdata = current_valid ? current.data : {8{$urandom}};
 
+    // registered stall as the design sees it in this cycle
+    stall = prev_east_valid && !prev_east_ready && core_rst_n && prev_rst_n;
+    if (!stall) begin
+      active++;
+    end
+
+    // west_tready follows the stall one cycle later
+    if (prev_stall && core_rst_n && prev_rst_n && west_tready === 1'b1) begin
+      fail("west_tready is high in the cycle after a frozen cycle");
+    end
+
     // east receiver
     case (ready_mode)
       READY_ALWAYS: east_tready = 1'b1;
@@ -258,15 +282,26 @@ module gse_tb;
       READY_LOW: east_tready = 1'b0;
       READY_WAIT_VALID: east_tready = prev_east_valid && !prev_east_ready && ($urandom % 4 != 0);
     endcase
+    if (freeze_target >= 0 && !stall && east_tvalid === 1'b1 && ready_low_cycles == 0 && core_rst_n) begin
+      logic taken;
+      int since_last;
+      logic place;
+      taken = west_tvalid && (west_tready === 1'b1);
+      since_last = (taken && west_tlast) ? 0 : active - last_tlast_active;
+      if (freeze_target < CYCLES_PER_ATOM) begin
+        place = since_last == freeze_target;
+      end else begin
+        place = taken && !west_tlast && west_queue.size() > 0 && west_queue[0].last && west_queue[0].gap == 0;
+      end
+      if (place) begin
+        ready_low_cycles = freeze_length;
+        freeze_hits[freeze_target][freeze_length - 1]++;
+        freeze_target = -1;
+      end
+    end
     if (ready_low_cycles > 0) begin
       east_tready = 1'b0;
       ready_low_cycles--;
-    end
-
-    // registered stall as the design sees it in this cycle
-    stall = prev_east_valid && !prev_east_ready && core_rst_n && prev_rst_n;
-    if (!stall) begin
-      active++;
     end
 
     // core reset
@@ -312,7 +347,10 @@ module gse_tb;
       if (west_tlast && stall && !prev_stall && prev_beat0_accept) begin
         late_cases++;
       end
-      take_beat(west_tdata, west_tlast);
+      if (west_tlast) begin
+        last_tlast_active = active;
+      end
+      take_beat(west_tdata, west_tlast, current.drop);
     end
     prev_beat0_accept = west_accept && !west_tlast;
 
@@ -431,6 +469,7 @@ module gse_tb;
     beat.data = data;
     beat.last = last;
     beat.gap = gap;
+    beat.drop = 1'b0;
     west_queue.push_back(beat);
   endtask
 
@@ -546,20 +585,28 @@ module gse_tb;
   endfunction
 
   // Raises ring_commit and returns at T, the ring edge that first samples it. The level is held
-  // for 16 core cycles so that the core synchronisers see it at any ring speed.
-  task automatic ring_commit_at();
+  // for 16 core cycles so that the core synchronisers see it at any ring speed, or until
+  // ring_commit_release when hold is set.
+  task automatic ring_commit_at(logic hold = 1'b0);
     repeat (2) @(negedge ring_clk);
     ring_commit = 1'b1;
     @(posedge ring_clk);
     commit_edge = core_edges;
     commit();
-    fork
-      begin
-        repeat (16) @(posedge core_clk);
-        @(negedge ring_clk);
-        ring_commit = 1'b0;
-      end
-    join_none
+    if (!hold) begin
+      fork
+        begin
+          repeat (16) @(posedge core_clk);
+          @(negedge ring_clk);
+          ring_commit = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic ring_commit_release();
+    @(negedge ring_clk);
+    ring_commit = 1'b0;
   endtask
 
   function automatic void stage_perturbed();
@@ -663,7 +710,7 @@ module gse_tb;
     wait_cycles(2 * LATENCY);
     $display("run %s seed %0d: %0d atom records, %0d loads, %0d discarded, %0d force records checked",
              test_name, seed, atoms_accepted, loads_accepted, discarded, checked);
-    $display("run %s: %0d pairs inside the cut-off, %0d late records, %0d saturated fields (%0d high, %0d low)",
+    $display("run %s: %0d pairs inside the cut-off, %0d second beats in a first frozen cycle, %0d saturated fields (%0d high, %0d low)",
              test_name, pairs_inside, late_cases, saturated_high + saturated_low, saturated_high, saturated_low);
     if (checked == 0) begin
       fail("no force record was checked");
@@ -719,25 +766,54 @@ module gse_tb;
     drain();
   endtask
 
-  // Ready is dropped for 1, 2 and 3 cycles starting at every cycle of an atom slot, twice over,
-  // counted from a record's first presentation.
+  // Ready is dropped for 1, 2 and 3 cycles so that the first frozen cycle falls in every cycle of
+  // an atom slot, counted from the last west_tlast beat, and once on the second beat of a record
+  // whose first beat came just before (the late mark). Single-cycle gaps between records move the
+  // west stream against the records in flight, so the placement holds for any latency.
+  logic feeding = 1'b0;
+
   task automatic test_phases();
-    for (int i = 0; i < 700; i++) begin
-      send_random_atom(2 << 20, 75);
-    end
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        if (west_queue.size() < 8) begin
+          send_random_atom(2 << 20, 75, ($urandom % 5 == 0) ? $urandom_range(1, 3) : 0);
+        end
+        wait_cycles(1);
+      end
+    join_none
     wait_cycles(LATENCY + 20);
-    for (int round = 0; round < 2; round++) begin
-      for (int phase = 0; phase < 2 * CYCLES_PER_ATOM; phase++) begin
+    for (int round = 0; round < 3; round++) begin
+      for (int target = 0; target <= CYCLES_PER_ATOM; target++) begin
         for (int length = 1; length <= 3; length++) begin
-          @presented;
-          repeat (phase + 1) @(posedge core_clk);
-          ready_low_cycles = length;
-          wait_cycles(length + 9 + round);
+          freeze_length = length;
+          freeze_target = target;
+          for (int waited = 0; waited < 400 && freeze_target >= 0; waited++) begin
+            wait_cycles(1);
+          end
+          freeze_target = -1;
+          wait_cycles(length + 2 + $urandom % 6);
         end
       end
     end
+    feeding = 1'b0;
     drain();
-    if (late_cases == 0) begin
+
+    for (int target = 0; target <= CYCLES_PER_ATOM; target++) begin
+      $display("run phases: freezes of 1, 2 and 3 cycles placed at target %0d: %0d, %0d, %0d", target,
+               freeze_hits[target][0], freeze_hits[target][1], freeze_hits[target][2]);
+    end
+    for (int target = 0; target < CYCLES_PER_ATOM; target++) begin
+      for (int length = 1; length <= 3; length++) begin
+        if (freeze_hits[target][length - 1] == 0) begin
+          fail($sformatf("no freeze of %0d cycles began in slot cycle %0d", length, target));
+        end
+      end
+    end
+
+    // At 1 lane the slot pacing of west_tready leaves every record time to launch on its own slot,
+    // so no record needs the delay and the case is required at 2 lanes only.
+    if (LANES > 1 && late_cases == 0) begin
       fail("no second beat was taken in the first frozen cycle");
     end
   endtask
@@ -755,9 +831,13 @@ module gse_tb;
     drain();
   endtask
 
-  // Each atom directly follows a load that changes a word it reads.
+  // Each atom directly follows a load that changes a word it reads. A full ring load runs under
+  // the first half and is committed. The second half runs while another full load shifts through
+  // the ring with ring_commit still high, which must leave the copies alone, and a last group
+  // checks the second image after its own commit.
+  logic ring_busy = 1'b0;
+
   task automatic test_loads();
-    logic ring_busy;
     ready_mode = READY_RANDOM;
     ready_low_percent = 15;
     ring_busy = 1'b1;
@@ -768,7 +848,7 @@ module gse_tb;
         ring_busy = 1'b0;
       end
     join_none
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 450; i++) begin
       logic [255:0] beat0;
       logic [255:0] beat1;
       int tile;
@@ -797,12 +877,32 @@ module gse_tb;
       endcase
       send_record(beat0, beat1);
       if (i == 199) begin
-        // a full ring load runs under the first half, and its new values are used by the second
         drain();
         while (ring_busy) begin
           @(negedge core_clk);
         end
         check_ring_out();
+        chain_image = ring_image();
+        ring_commit_at(1'b1);
+        wait_cycles(8);
+        ring_busy = 1'b1;
+        fork
+          begin
+            repeat (2) @(posedge ring_clk);
+            stage_random();
+            ring_load(ring_image(), RING_W, 8);
+            ring_busy = 1'b0;
+          end
+        join_none
+      end
+      if (i == 399) begin
+        drain();
+        while (ring_busy) begin
+          @(negedge core_clk);
+        end
+        ring_commit_release();
+        check_ring_out();
+        wait_cycles(4);
         ring_commit_at();
         wait_cycles(8);
       end
@@ -852,6 +952,32 @@ module gse_tb;
     drain();
     if (discarded == 0) begin
       fail("the second beat offered across the reset was not seen as discarded");
+    end
+
+    // A core reset of four cycles, raised while grid loads are in the tiles' pipelines and
+    // released well before they would reach the banks, must drop them. The atoms that follow
+    // read the words the loads aimed at.
+    for (int i = 0; i < 4; i++) begin
+      logic [255:0] beat0;
+      int tile;
+      beat0 = atom_beat0(near(0, 2 << 20), near(1, 2 << 20), near(2, 2 << 20), typical_charge());
+      tile = $urandom_range(0, TILES - 1);
+      send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, i % 2), 16'hffff, typical_potentials());
+      west_queue[west_queue.size() - 1].drop = 1'b1;
+      wait_west_idle();
+      repeat (2) @(posedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      core_rst_n = 1'b1;
+      wait_cycles(12);
+      send_record(beat0, random_slots(75));
+      for (int j = 0; j < 4; j++) begin
+        send_random_atom(2 << 20, 75);
+      end
+      drain();
+    end
+    if (loads_dropped != 4) begin
+      fail($sformatf("%0d of the 4 loads meant to be dropped by a short reset were taken", loads_dropped));
     end
   endtask
 
