@@ -23,3 +23,73 @@ $(addsuffix -clean,$(LEVELS)):
 	$(MAKE) -f tools/flow.mk LEVEL=$(firstword $(subst -, ,$@)) clean_level
 
 clean: $(addsuffix -clean,$(LEVELS))
+
+include tools/equiv.mk
+include tests/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Function checks on the sources, the flow at full size through detailed
+# routing at both levels, the sign-off command's layout and constraint checks
+# on what the flow built, its early run on each placed design, equivalence of
+# each level's last netlist with its RTL, and the project's own floorplan, scan
+# and reset checks with their negative cases.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,placement,routing,slack
+
+.PHONY: ci ci-function ci-layout ci-early ci-equiv ci-checks \
+        $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-layout-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+
+ci: ci-function ci-layout ci-early ci-equiv ci-checks
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-layout: $(addprefix ci-layout-,$(LEVELS))
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)):
+	$(SIGNOFF) run signoff/$(patsubst ci-function-%,%,$@).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$@
+
+ci-layout-gse_tile: gse_tile-views
+ci-layout-vallenar_gse: vallenar_gse-final
+$(addprefix ci-layout-,$(LEVELS)):
+	$(SIGNOFF) run signoff/$(patsubst ci-layout-%,%,$@).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$@
+
+ci-early-gse_tile: gse_tile-views
+ci-early-vallenar_gse: vallenar_gse-final
+$(addprefix ci-early-,$(LEVELS)):
+	$(SIGNOFF) run signoff/$(patsubst ci-early-%,%,$@).toml \
+	  --early build/$(patsubst ci-early-%,%,$@)/place/$(patsubst ci-early-%,%,$@).def
+
+ci-equiv: gse_tile-views vallenar_gse-final
+	$(MAKE) equiv equiv-negative
+
+ci-checks: gse_tile-views vallenar_gse-final
+	$(MAKE) check-floorplan check-vt check-reset check-negative
+
+# HAND-OFF
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
+# from the flow's results into one folder.
+HANDOFF := build/handoff
+
+.PHONY: handoff signoff
+
+handoff: gse_tile-views vallenar_gse-views
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF)/ && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/ && \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level.func.sdc && \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level.shift.sdc || exit 1; \
+	done
+
+# SIGN-OFF
+# Every level from its committed sources to GDS, a whole run of the sign-off
+# command at each level (the tile first, since the top takes its views), and
+# the project's own checks.
+signoff: handoff
+	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/gse_tile
+	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_JOBS) --out build/signoff/vallenar_gse
+	$(MAKE) equiv checks vallenar_gse-flat_timing

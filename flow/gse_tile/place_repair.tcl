@@ -17,12 +17,17 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set driver ""
+  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
   }
-  if {$driver eq "" || [regexp {^(BUF|HB|INV|TIE)} [[[$driver getInst] getMaster] getName]]} {
+  # A repair buffer that also feeds logic is no port buffer: the scan re-threading
+  # after the tree rewires the port buffer's input, which must not move that logic.
+  if {$driver eq "" || ([regexp {^(BUF|HB|INV|TIE)} [[[$driver getInst] getMaster] getName]] && $loads == 0)} {
     continue
   }
 

@@ -149,6 +149,8 @@ foreach {index order} $chains {
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         set scan_out_buffer($index) [[$iterm getInst] findITerm A]
+      } elseif {[$iterm isInputSignal]} {
+        error "scan_order: scan_out\[$index\] shares its net with [[$iterm getInst] getName], so its buffer cannot be rewired"
       }
     }
   }
@@ -217,3 +219,29 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 puts "scan_order: $removed unused buffers removed"
+
+# DANGLING BUFFERS
+# Buffers that repair put on the old scan hops now drive nothing. They are
+# removed here, because the router's later repairs were seen to reconnect such
+# a buffer's input to an unrelated net.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "scan_order: removed $removed buffers that drove nothing"
