@@ -79,10 +79,12 @@ scheme = "synchroniser"
 from = ["ring_commit"]
 reason = "ring_commit leaves a ring_clk register in the top and only the two-stage commit synchroniser samples it"
 
+# The commit reaches the tile as a pin, which the crossing search takes as an asynchronous input
+# of its own, so it cannot see the copy's clock gate as following from a ring_clk synchroniser.
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_ring_segment.chain[*"]
-reason = "the ring chain is still while a commit is allowed, and the core copies load it only on the rising edge of the synchronised commit"
+reason = "the chain is quiet while a commit is allowed, and the core copy's clock gate opens only on the rising edge of the two-stage synchronised ring_commit; the ring bench run checks a record at the eighth core edge after the commit"
 
 # SCAN
 [[inserted]]
@@ -90,3 +92,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every register for a scan flop after the floorplan and stitches the chains after global placement"
+
+# POWER
+# The workload loads the ring fast, then runs ring_clk at 10 ns for the measured window.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"

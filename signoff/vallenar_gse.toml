@@ -73,3 +73,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every register for a scan flop after the floorplan and stitches the chains after global placement"
+
+# POWER
+# The workload loads the ring fast, then runs ring_clk at 10 ns for the measured window.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"

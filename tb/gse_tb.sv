@@ -739,6 +739,11 @@ module gse_tb;
     int first;
     int last;
     real interval;
+
+    // The ring was loaded fast; the measured window runs ring_clk at its own period for power.
+    ring_ns = RING_NS;
+    repeat (2) @(posedge ring_clk);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     for (int i = 0; i < 1200; i++) begin
       send_random_atom(2 << 20, 75);
     end
