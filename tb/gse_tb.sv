@@ -621,7 +621,11 @@ module gse_tb;
   endfunction
 
   function automatic void clear_staged_kernels();
-    for (int tile = 0; tile < TILES; tile++) begin
+    clear_staged_kernels_from(0);
+  endfunction
+
+  function automatic void clear_staged_kernels_from(int first_tile);
+    for (int tile = first_tile; tile < TILES; tile++) begin
       for (int s = 0; s < KERNEL_SEGMENTS; s++) begin
         for (int j = 0; j < KERNEL_TERMS; j++) begin
           next_kernel_coef[tile][s][j] = '0;
@@ -678,11 +682,16 @@ module gse_tb;
     init_banks();
     stage_perturbed();
 
-    // The ring run keeps ring_clk at 10 ns throughout, so it loads only the head into the chain
-    // that the ring reset cleared, and every kernel stays zero.
+    // The ring and workload runs keep ring_clk at 10 ns throughout, so they load only the front
+    // of the ring into the chain that the ring reset cleared: the head alone for the ring run,
+    // the head and row 0's tiles for the workload, whose activity gives the power. Every other
+    // kernel stays zero.
     if (test_name == "ring") begin
       clear_staged_kernels();
       ring_load(ring_image(), HEAD_RING_W, 8);
+    end else if (test_name == "workload") begin
+      clear_staged_kernels_from(COLUMNS);
+      ring_load(ring_image(), HEAD_RING_W + COLUMNS * TILE_RING_W, 8);
     end else begin
       ring_load(ring_image(), RING_W, 8);
     end
@@ -740,9 +749,7 @@ module gse_tb;
     int last;
     real interval;
 
-    // The ring was loaded fast; the measured window runs ring_clk at its own period for power.
-    ring_ns = RING_NS;
-    repeat (2) @(posedge ring_clk);
+    // The power window leaves out the ring load.
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     for (int i = 0; i < 1200; i++) begin
       send_random_atom(2 << 20, 75);
@@ -1189,7 +1196,7 @@ module gse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if (test_name == "ring") begin
+    if (test_name == "ring" || test_name == "workload") begin
       ring_ns = RING_NS;
     end
     for (int axis = 0; axis < 3; axis++) begin
