@@ -87,17 +87,20 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
-# Delay aimed at from a tile's core_clk pin to the middle of its clock sinks. In the extracted
-# layout at SS its registers follow the pin by 222 to 252 ps and its bank clock pins by 287 ps.
-# Global routes read the top's registers about 25 ps later than extraction does, which the value
-# takes in.
+# Delay aimed at from a tile's core_clk pin to the middle of its registers. In the tile's extracted
+# layout at SS its registers follow the pin by 250 to 275 ps and its bank clock pins by 310 ps.
+# Global routes read the top's registers about 20 ps later than extraction does, which the value
+# takes in. Flat timing at FF then has the tiles' registers at the early end of the top's own, so
+# a larger value would widen the skew and cost hold at the top's input ports.
 export TILE_CLOCK_INSERTION = 280
 export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_CTS_TCL = $(FLOW_TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# Flat timing read a weight generator path 6.5 ps worse at SS than the flow's last repair on global
+# routes, so setup is repaired with 10 ps in hand.
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING
@@ -112,11 +115,13 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # HOOKS OF EACH STAGE
 # A stage is run again when one of its own hooks or the tile views that it reads change.
 export FLOORPLAN_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,floorplan.tcl tiles.tcl pins.tcl pdn.tcl) \
-                         $(PROJECT_DIR)/flow/gse_tile/scan_swap.tcl $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+                         $(PROJECT_DIR)/flow/gse_tile/scan_swap.tcl $(PROJECT_DIR)/tools/keep_logic.tcl \
+                         $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 export PLACE_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,regions.tcl place_post.tcl scan_tree.tcl place_repair.tcl picture.tcl) \
-                     $(PROJECT_DIR)/flow/gse_tile/scan_stitch.tcl
-export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(PROJECT_DIR)/tools/hold_repair.tcl
-export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(PROJECT_DIR)/tools/hold_repair.tcl
+                     $(PROJECT_DIR)/flow/gse_tile/scan_stitch.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
+export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl \
+                   $(PROJECT_DIR)/tools/keep_logic.tcl
+export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export ROUTE_HOOKS =
 export FINAL_HOOKS = $(FLOW_TOP_DIR)/final_pre.tcl $(TILE_GDS)
 export VIEWS_HOOKS =

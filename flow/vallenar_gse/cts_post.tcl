@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. .. tools keep_logic.tcl]
+
 # CLOCK ARRIVALS
 # Arrivals at the top's core_clk registers and at the tile clock pins, without derates. A tile's
 # own registers follow its pin by its model's clock tree path.
@@ -72,6 +74,9 @@ puts [format "cts_post: core_clk at %d top registers from %.1f to %.1f ps, at th
   [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
   [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
 report_clock_skew
+
+# INPUT HOLD MARGIN
+source [file join [file dirname [info script]] input_hold.tcl]
 
 # REPAIR
 # Hold repair pads only the ends under the margin, as on the tile.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. .. tools keep_logic.tcl]
+
 # SETUP REPAIR AT PLACEMENT
 # Slew repair alone leaves the high-fanout resets and selects on chains of small buffers, so
 # setup is repaired here as well, before legalization, and placement is judged on that.

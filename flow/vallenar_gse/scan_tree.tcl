@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. .. tools keep_logic.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
