@@ -10,14 +10,15 @@ FLOW_FILES += $(TOOLS_DIR)/flow_top.mk $(TOOLS_DIR)/top_floorplan_pre.tcl
 
 # FLAT TIMING
 # The top's final netlist with the tile's netlist and one SPEF per tile copy,
-# one corner per laypnr session.
+# one corner per laypnr session. The top's files come from this build folder,
+# so that a run in another LEVEL_BUILD is timed on its own layout.
 FLAT_CORNERS = SS FF
 
 flat_timing:
 	@mkdir -p $(LEVEL_BUILD)/flat
 	@set -e; for corner in $(FLAT_CORNERS); do \
 	  echo "$(LEVEL) flat timing: $$corner"; \
-	  FLAT_CORNER=$$corner FLAT_OUT=$(LEVEL_BUILD)/flat/$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  FLAT_CORNER=$$corner FLAT_TOP_DIR=$(LEVEL_BUILD)/final FLAT_OUT=$(LEVEL_BUILD)/flat/$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(LAYPNR) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl > $(LEVEL_BUILD)/flat/flat_$$corner.log 2>&1 \
 	    || { tail -5 $(LEVEL_BUILD)/flat/flat_$$corner.log; exit 1; }; \
 	  grep '^FIGURE' $(LEVEL_BUILD)/flat/flat_$$corner.log; \
