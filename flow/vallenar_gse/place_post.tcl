@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name "scan_hop_$hops"
-  set hop_net [odb::dbNet_create $block $name]
+  # A net never takes its buffer's name: Verilog readers refuse the pair.
+  set hop_net [odb::dbNet_create $block ${name}_net]
   set buffer [odb::dbInst_create $block $hop_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -75,7 +75,8 @@ while { [llength $items] > $branch_size } {
   set index 0
   foreach cluster [clusters $items $size] {
     set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
+    # A net never takes its buffer's name: Verilog readers refuse the pair.
+    set net [odb::dbNet_create $block ${name}_net]
     set buffer [odb::dbInst_create $block $master $name]
     lassign [centre $cluster] x y
     $buffer setLocation $x $y
