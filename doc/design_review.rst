@@ -89,8 +89,8 @@ First review
        with the strap pitch and pin order chosen for it.
      - The first tile global route and its congestion map.
 
-Found while fixing the arithmetic and flow control
---------------------------------------------------
+Found while fixing the arithmetic, flow control and floorplan
+-------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,14 @@ Found while fixing the arithmetic and flow control
        ``west_tready`` is low in the first unfrozen cycle after a freeze.
      - ``test=phases``, which must see a second beat taken in the first frozen cycle,
        ``test=backpressure`` runs, and the latency check in every run.
+   * - R12
+     - Placed with the plan's stall copies in the east strip, the stall reached column 0's
+       tiles up to 339 ps late against their 0.33 ns share, about 600 um away.
+     - high
+     - Each row's reset and stall copies sit in the channel north of their row, sampling the
+       port register's signal, and the west strip keeps its own copy.
+     - Stall-path slack in the top's placement and in flat timing at SS and FF.
+
 
 Second review
 -------------

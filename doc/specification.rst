@@ -300,3 +300,79 @@ at SS and about 60 ps for the 5 % derate and the gate's early clock leaves about
 path. The top gets 0.33 ns from the clock edge to a tile's ``stall`` pin and the tile 0.25 ns
 from the pin to its last clock-gate or bank enable. The west strip, about 430 um from the
 port, has its own branch with 0.58 ns.
+
+Floorplan
+---------
+
+The outline was derived from the measured placed areas at the RTL freeze. Rows are 0.27 um
+and sites 0.054 um.
+
+Tile
+~~~~
+
+The tile's placed cells, taps and both banks need 9,439 um2 at RTL ``8f94cf8``. At 70 % that
+is 13,484 um2 of core. The core is 144.612 x 93.42 um (2,678 sites by 346 rows), and the die
+146.124 x 94.5 um (13,809 um2) with 0.756 um and 0.54 um of margin. The aspect keeps the top
+near 1.6 with four tiles across and four up.
+
+- Both banks sit flush with the south edge near the middle, the grid bank in R0 with its pins
+  facing west toward the gather lanes and the atom bank mirrored with its pins facing east
+  toward the correction lanes. A 4 um strip beside each pin edge is kept for hold buffers.
+- Inputs are on the west edge and each output on the east edge at the same y as its input
+  twin, alternating M4 and M6, so tiles in a row join by straight wires across the channel.
+  The weight wave is in the lower half. Controls are on M5 at the north edge with the clocks
+  in the middle.
+- The banks block M1 to M4. West-east nets cross them on M6 and in the band above them on
+  every horizontal layer; the M6 straps run at 10.8 um, twice the platform pitch, which leaves
+  608 of the 656 M6 tracks over the banks for signals.
+
+Top
+~~~
+
+The tiles are placed at a pitch of 152.064 x 100.608 um, so the channels are 5.940 um wide
+and 6.108 um tall (at most 12 um), and the pitch keeps every tile pin on the top's tracks. The
+array is 602.316 x 396.324 um. The top's own cells need 9,924 um2 in the west strip and
+2,213 um2 in the east strip, which at 62 % is 16,006 and 3,568 um2 of rows. With 3.1 um of
+rows lost beside the array on each side and the die 1.6 times as wide as it is tall, the core
+height comes to 409.32 um (1,516 rows) and the die to 658.368 x 411.480 um (270,905 um2,
+W/H = 1.6000). The west strip is 42.120 um wide, the east strip 11.772 um, and the margins
+north and south are 6.6 and 6.4 um.
+
+- The per-row reset and stall copies sit in the channel north of their row, 60 um east of the
+  middle, and the west strip has its own copy. Placed from the east strip, the stall to column
+  0 missed by up to 339 ps.
+- West stream pins face the input stage, the east stream and ``east_tready`` face the output
+  buffer, and the clocks, resets and ``scan_en`` are on the north edge.
+- Top signals route on M1 to M7, with M7 over the tiles left mostly free for them.
+
+Power
+-----
+
+The tile has M1 and M2 rails, M5 straps (0.216 um wide) and M6 straps, with its supply pins on
+M6 and M5 pairs over each bank down to the bank's M4 pins. The top has the same rails and
+straps in its strips and channels, at 2.7 um (M5) and 5.4 um (M6) in the strips, M7 straps of
+0.544 um every 10.8 um, and an M8/M9 mesh over the whole die joined to every tile's M6 pins.
+
+The 3 % static drop is shared 1.5 % to the tile and 1.5 % to the top, because the two drops
+add. Each bank counts 2.0 mW for the analysis on top of its view's own clock energy, and
+figures that rest on the banks' typical-only view are estimates.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop (SDFH, which has only QN, so each stage inverts) and every
+pipeline group sits behind a clock gate (ICGx1) whose test enable is ``scan_en``. The tile has
+eight ``core_clk`` chains of 832 or 833 flops and one ``ring_clk`` chain of 577, threaded west
+to east, ``scan_in[k]`` on the west edge and ``scan_out[k]`` on the east. At the top, chain k
+of every tile in row y is one chain from ``scan_in[9y + k]`` to ``scan_out[9y + k]``, and the
+top's own flops form eight ``core_clk`` chains of about 1,482 flops and one ``ring_clk`` chain
+of 735 on ``scan_in[44:36]``. No chain ends on a synchroniser's first stage. The banks are not
+scanned.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``8f94cf8``, with line and branch coverage at 100 % at both
+levels and the mutant bars met. Any later RTL change names the report, review finding or
+failing test that called for it. The outline above, 658.368 x 411.480 um for the top and
+146.124 x 94.5 um for the tile, is the one to add to the limits as a goal on die area.

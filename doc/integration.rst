@@ -1,0 +1,105 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``vallenar_gse`` beside the pair-list unit and
+the integrator. The port behaviour is in the interface document and the arithmetic in the
+specification.
+
+Views
+-----
+
+``make handoff`` gathers the hand-off views of both levels into ``build/handoff``: GDS with
+the 16 tiles merged at the top, LEF, Liberty for SS, TT and FF (each corner written in a
+session of its own, from the functional SDC without its driving-cell lines), the final
+netlists with scan, the extracted SPEF, and the SDC of each mode. The bank macros are black
+boxes in every view. Their timing is the kit's typical view, so figures that rest on it are
+estimates.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Routing
+     - Supply pins
+   * - ``vallenar_gse``
+     - 658.368 x 411.480
+     - M1 to M7
+     - M9 mesh
+   * - ``gse_tile``
+     - 146.124 x 94.5
+     - M1 to M6
+     - M6 straps
+
+The west stream, ``ring_in``, ``ring_shift``, ``ring_commit`` and ``scan_in`` are on the west
+edge. The east stream, ``east_tready``, ``ring_out`` and ``scan_out`` are on the east edge. The
+clocks, resets and ``scan_en`` are on the north edge.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Notes
+   * - ``west_tdata``, ``west_tvalid``, ``west_tlast``
+     - 330 ps input delay
+     - the pair-list unit is adjacent
+   * - ``west_tready``
+     - 330 ps output delay
+     - driven by a register
+   * - ``east_tdata``, ``east_tvalid``
+     - 370 ps output delay
+     - driven by registers
+   * - ``east_tready``
+     - 370 ps input delay
+     - registered at the port into the stall copies
+   * - ``ring_*``
+     - 4 ns on ``ring_clk``
+     -
+   * - every port in shift mode
+     - 4 ns
+     - both clocks at 10 ns
+
+Budgets count from the mean clock arrival at the block's registers. Skew across the
+hierarchy is kept within 120 ps, so the tiles' registers and the top's own see the same
+edge.
+
+Stream rules
+------------
+
+- ``east_tready`` may be driven independently of ``east_tvalid`` or may wait for it. The
+  block stalls only for a record that is offered and not taken.
+- Latency is 33 core cycles from the accepted ``west_tlast`` beat to the force record, leaving
+  out stalled cycles, and the same for every atom.
+- The potential field is not corrected for the listed pairs. An integrator that needs the
+  short-range energy must subtract the pair potentials itself.
+- After a core reset the first record may be lost if the sender was between its two beats.
+
+Loading the ring
+----------------
+
+The ring is 9,941 bits: the head's 725 bits and 576 bits in each tile, from tile 0_0 to 3_3.
+The last tile's bits are sent first. A commit needs no record in flight and ``ring_shift``
+low at the commit's ``ring_clk`` edge T and the next, and the next beat must wait for the
+eighth ``core_clk`` edge after T.
+
+Scan
+----
+
+There are 45 chains. Chains 9y to 9y + 8 run through the four tiles of row y (eight
+``core_clk`` chains of about 3,330 flops and one ``ring_clk`` chain of 2,308), and chains 36 to
+44 hold the top's own flops (eight ``core_clk`` chains of about 1,482 and one ``ring_clk``
+chain of 735). SDFH has only QN, so each flop inverts: a chain's output is its input
+inverted once per flop. ``scan_en`` is static in functional mode and not registered anywhere.
+
+Power
+-----
+
+The top's M8/M9 mesh takes the supply. The static-drop budget is 3 %, split 1.5 % for the tile
+and 1.5 % for the top. Each bank counts 2.0 mW for the analysis, which is an estimate.

@@ -1,0 +1,15 @@
+name,figure,value
+gse_tile,bench_cycles_per_atom,2
+gse_tile,bench_workload_start_ns,30491
+gse_tile,cell_area_um2,8043.14
+gse_tile,core_area_um2,13509.7
+gse_tile,die_area_um2,13808.7
+gse_tile,excepted_endpoints,2308
+gse_tile,exceptions,10
+gse_tile,hold_slack_ns,0.001962
+gse_tile,max_delays_ns,1.04
+gse_tile,period_ns,0.74
+gse_tile,setup_slack_ns,0.001993
+gse_tile,synth_cells,52807
+gse_tile,timed_endpoints,30542
+gse_tile,wire_length_um,306488
