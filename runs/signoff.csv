@@ -9,6 +9,7 @@ gse_tile,exceptions,10
 gse_tile,hold_slack_ns,0.001962
 gse_tile,max_delays_ns,1.04
 gse_tile,period_ns,0.74
+gse_tile,power_mw,45.4629
 gse_tile,setup_slack_ns,0.001993
 gse_tile,synth_cells,52807
 gse_tile,timed_endpoints,30542
