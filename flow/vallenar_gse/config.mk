@@ -124,4 +124,11 @@ export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FL
 export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export ROUTE_HOOKS =
 export FINAL_HOOKS = $(FLOW_TOP_DIR)/final_pre.tcl $(TILE_GDS)
-export VIEWS_HOOKS =
+# HAND-OFF VIEWS
+# The top's views are written like the tile's, one corner a session, with the tile's view of the
+# same corner loaded.
+export VIEWS_SDC_FILE ?= $(PROJECT_DIR)/constraints/vallenar_gse/func.sdc
+export VIEW_SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
+export VIEW_TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/gse_tile_TT.lib
+export VIEW_FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export VIEWS_HOOKS = $(FLOW_TOP_DIR)/views.tcl $(VIEWS_SDC_FILE)
