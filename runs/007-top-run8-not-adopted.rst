@@ -44,3 +44,9 @@ launch clock. Run 8 was not adopted, and the committed flow stays at run 7's set
 Next step, not done: keep the port buffers and the stall-hop padding, go back to run 7's
 margins and raise them only on ``east_tready`` and the tiles' scan inputs, and balance the
 east strip's gated clock branch.
+
+Run 9 is run 7's flow with the only change that repair and scan-enable buffers get nets of
+their own names (commit ``d261693``), built in a separate folder. Its flat timing at SS equals
+run 7's to the picosecond (setup +3.0 ps, hold -8.5 ps, stall paths +56.2 / +27.3 ps,
+broadcast from the row heads +106.0 / +81.7 ps), so the committed flow reproduces run 7. Run 9
+was not taken through the sign-off command before landing.

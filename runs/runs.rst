@@ -57,3 +57,63 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 9,679
+   * - 004
+     - ``1e808ff``
+     - tile
+     - GDS and views, sign-off fixes
+     - +10.7 (flow), +2.0 (sign-off)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 9,439
+   * - 006 run 4
+     - ``e9ddd3b``
+     - top
+     - GDS, flat timing
+     - -8.4 (flat)
+     - -8.4
+     - -13.8 (flat FF)
+     - 0
+     - 0
+     - 12,137 (strips)
+   * - 006 run 7
+     - ``67bf94e``
+     - top
+     - GDS, flat timing, sign-off run
+     - +3.0 (flat), -27.3 (sign-off, port)
+     - -0.06 (sign-off)
+     - -4.5 (flat FF), -9.7 (sign-off FF)
+     - 0
+     - 0
+     - 12,235 (strips)
+   * - 007 run 8
+     - not committed
+     - top
+     - GDS, flat timing
+     - -86.7 (flat)
+     - -2,656
+     - -48.6 (flat FF)
+     - 0
+     - 0
+     -
+   * - 007 run 9
+     - ``d261693``
+     - top
+     - GDS, flat timing
+     - +3.0 (flat)
+     - 0
+     - -8.5 (flat SS)
+     - 0
+     - 0
+     -
+   * - 008
+     - ``66cd48f``
+     - tile
+     - whole sign-off run, SIGNOFF PASS
+     - +2.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,043
