@@ -31,7 +31,9 @@ ORFS_ARGS = DESIGN_CONFIG=$(LEVEL_CONFIG) \
             NUM_CORES=$(NUM_CORES) \
             SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
             DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+# The flow's steps of one stage are goals of one make call, and must run in
+# their order: under a parallel make they would start together (-j1).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 # The flow's own evaluation of the level's config.mk, read once per call of
 # make: orfs_var gives one variable's value.
