@@ -70,8 +70,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP_DIR)/place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_TOP_DIR)/scan_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_TOP_DIR)/place_repair.tcl
-# Port buffers would join neither strip region, so global placement would push them out of the
-# strips, tens of microns from their pins. Every port meets a register or a tile pin anyway.
+# The flow's port buffers come before global placement, would join neither strip region, and were
+# pushed tens of microns from their pins. port_buffers.tcl puts them at the pins after repair.
 export DONT_BUFFER_PORTS = 1
 
 # SCAN
@@ -87,6 +87,8 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock delay of the row stall copies behind the mean of the top's registers (cts_post.tcl)
+export STALL_CLOCK_LATE = 35
 # Delay aimed at from a tile's core_clk pin to the middle of its registers. In the tile's extracted
 # layout at SS its registers follow the pin by 250 to 275 ps and its bank clock pins by 310 ps.
 # Global routes read the top's registers about 20 ps later than extraction does, which the value
@@ -107,6 +109,12 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP_DIR)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# TIMING ECO
+# After detailed routing, repair against extracted wires (eco.tcl), before the fill cells.
+export PRE_FILLCELL_TCL = $(FLOW_TOP_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 6
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/final_pre.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63
@@ -117,12 +125,12 @@ export GND_NETS_VOLTAGES = VSS 0.0
 export FLOORPLAN_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,floorplan.tcl tiles.tcl pins.tcl pdn.tcl) \
                          $(PROJECT_DIR)/flow/gse_tile/scan_swap.tcl $(PROJECT_DIR)/tools/keep_logic.tcl \
                          $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
-export PLACE_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,regions.tcl place_post.tcl scan_tree.tcl place_repair.tcl picture.tcl) \
+export PLACE_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,regions.tcl place_post.tcl scan_tree.tcl place_repair.tcl port_buffers.tcl picture.tcl) \
                      $(PROJECT_DIR)/flow/gse_tile/scan_stitch.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl \
                    $(PROJECT_DIR)/tools/keep_logic.tcl
 export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
-export ROUTE_HOOKS =
+export ROUTE_HOOKS = $(FLOW_TOP_DIR)/eco.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export FINAL_HOOKS = $(FLOW_TOP_DIR)/final_pre.tcl $(TILE_GDS)
 # HAND-OFF VIEWS
 # The top's views are written like the tile's, one corner a session, with the tile's view of the

@@ -16,9 +16,10 @@ proc core_clock_arrivals { } {
     }
   }
   set tiles [lmap pin [get_pins u_tile_*/core_clk] { get_property $pin arrival_max_rise }]
+  set stalls [lmap pin [get_pins u_stall_ctrl.stall_row*/CLK] { get_property $pin arrival_max_rise }]
   source $::env(TOP_SDC_FILE)
   set_propagated_clock [all_clocks]
-  return [list $registers $tiles]
+  return [list $registers $tiles $stalls]
 }
 
 proc mean { values } {
@@ -59,6 +60,48 @@ for {set stage 1} {$stage < $count} {incr stage} {
   delay_tile_clocks $stage
 }
 puts [format "cts_post: %d buffers of %.1f ps before each tile clock pin for %.1f ps" $count $step $shortfall]
+
+# ROW STALL COPIES CLOCKED LATE
+# east_tready arrives with 370 ps of the cycle gone and crosses about 300 um of the die to the row
+# stall copies, which missed setup by 27 ps at sign-off on run 7, while their own paths to the
+# tiles' stall pins kept 56 ps in flat timing. Each row copy's clock pin gets buffers until it
+# follows the mean of the top's registers by STALL_CLOCK_LATE, which moves slack from the second
+# path to the first. The hold that the east_tready paths lose is repaired below.
+estimate_parasitics -placement
+lassign [core_clock_arrivals] registers tiles stalls
+set stall_target [expr { [mean $registers] + $::env(STALL_CLOCK_LATE) }]
+puts [format "cts_post: row stall copies clocked at %s ps, aimed at %.1f ps" \
+  [join [lmap arrival $stalls { format %.1f $arrival }] ", "] $stall_target]
+set stall_pins [get_pins u_stall_ctrl.stall_row*/CLK]
+set stall_step 0.0
+for {set stage 0} {$stage < 6} {incr stage} {
+  set late {}
+  foreach pin $stall_pins arrival $stalls {
+    if { $arrival + $stall_step / 2 < $stall_target } {
+      lappend late $pin
+    }
+  }
+  if { [llength $late] == 0 } {
+    break
+  }
+  set index 0
+  foreach pin $late {
+    set name stall_clock_delay_${index}_$stage
+    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name $name -net_name $name]
+    incr index
+  }
+  estimate_parasitics -placement
+  set before $stalls
+  lassign [core_clock_arrivals] registers tiles stalls
+  set steps {}
+  foreach pin $stall_pins old $before new $stalls {
+    if { $pin in $late } {
+      lappend steps [expr { $new - $old }]
+    }
+  }
+  set stall_step [mean $steps]
+}
+puts [format "cts_post: row stall copies now clocked at %s ps" [join [lmap arrival $stalls { format %.1f $arrival }] ", "]]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the SDC reads from the

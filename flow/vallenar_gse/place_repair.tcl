@@ -16,3 +16,5 @@ repair_timing_helper -setup
 
 report_worst_slack -max
 report_tns
+
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -1,0 +1,146 @@
+# Repair on global routes misjudged the top's port paths and the east strip's scan hops by up to
+# 47 ps against extracted wires. This round repairs on the routed, extracted wires before the fill
+# cells go in, and reroutes only the nets that it touched.
+source [file join [file dirname [info script]] .. .. tools keep_logic.tcl]
+source [file join [file dirname [info script]] .. .. tools hold_repair.tcl]
+
+# EXTRACTED PARASITICS
+set ::eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::eco_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::eco_spef
+}
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# CELLS BEFORE THE ROUND
+set ::eco_block [ord::get_db_block]
+array unset ::eco_before
+foreach inst [$::eco_block getInsts] {
+  set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# INPUT HOLD PADDING TAKEN BACK
+# Repair before routing padded the input ports for hold 15 to 20 ps beyond the SDC (input_hold.tcl),
+# which on east_tready and the west stream now costs setup. Hold buffers on setup paths under the
+# margin are removed, their nets rerouted, and the hold repair below pads only to its own margin.
+set ::eco_hold_buffers {}
+set ::eco_merged_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if { [string match hold* $name] && [string match BUF* [get_property $cell ref_name]] \
+         && $name ni $::eco_hold_buffers } {
+      lappend ::eco_hold_buffers $name
+      lappend ::eco_merged_nets [[[[$::eco_block findInst $name] findITerm A] getNet] getName]
+    }
+  }
+}
+puts "eco: [llength $::eco_hold_buffers] hold buffers on setup paths under the margin"
+
+# REPAIR
+# Pin swaps and buffer removal would change the wiring of cells that stay where they are, so the
+# round sizes, buffers and moves only.
+global_route -start_incremental
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SKIP_GATE_CLONING) 1
+if { [llength $::eco_hold_buffers] > 0 } {
+  remove_buffers {*}$::eco_hold_buffers
+}
+repair_timing_helper -setup
+
+# USEFUL SKEW
+# A register whose input still misses setup gets its clock delayed by a buffer at its clock pin,
+# one at a time, while the paths that it launches keep the margin too. The hold that its input
+# paths lose is repaired next.
+set ::eco_skewed 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [$path_end pin]
+  set cell [get_cells -of_objects $endpoint]
+  if { ![string match SDF* [get_property $cell ref_name]] } {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set output_pin [get_pins -of_objects $cell -filter "direction == output"]
+  for {set step 0} {$step < 2} {incr step} {
+    set input_slack [get_property $endpoint slack_max]
+    set output_slack [get_property $output_pin slack_max]
+    if { $input_slack >= 0 || $output_slack < $::env(ECO_SETUP_MARGIN) + 2 * abs($input_slack) } {
+      break
+    }
+    set name eco_clock_delay_${::eco_skewed}
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name $name -net_name $name
+    incr ::eco_skewed
+  }
+}
+puts "eco: $::eco_skewed clock delay buffers for useful skew"
+repair_timing_helper -hold
+
+# LEGALIZATION
+# Only new and resized cells may move: the others are locked around the placer.
+set ::eco_changed {}
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if { [info exists ::eco_before($name)] && [lindex $::eco_before($name) 0] eq [[$inst getMaster] getName] \
+       && [lindex $::eco_before($name) 1] eq [$inst getLocation] } {
+    if { [$inst getPlacementStatus] in {PLACED FIRM} } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend ::eco_changed $inst
+  }
+}
+detailed_placement
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if { [info exists ::eco_before($name)] && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus [lindex $::eco_before($name) 2]
+  }
+}
+check_placement -verbose
+
+# ROUTES TO REDO
+# Every net on a new, resized or moved cell loses its wires, and the removed buffers' nets have
+# already lost theirs.
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if { [info exists ::eco_before($name)] && [lindex $::eco_before($name) 0] eq [[$inst getMaster] getName] \
+       && [lindex $::eco_before($name) 1] eq [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+foreach name $::eco_merged_nets {
+  set net [$::eco_block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $::eco_changed] new or resized cells"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# RESULT
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::eco_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::eco_spef
+}
+report_worst_slack -max
+report_worst_slack -min
