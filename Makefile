@@ -69,6 +69,18 @@ ci-equiv: gse_tile-views vallenar_gse-final
 ci-checks: gse_tile-views vallenar_gse-final
 	$(MAKE) check-floorplan check-vt check-reset check-negative
 
+# SUPPLY FEED
+# The node chip's bump plan over the routed top, as the feed points of the sign-off drop analysis.
+# The file is committed with its generator, and the sign-off run reads the committed copy.
+BUMP_PITCH := 25
+BUMP_PAD := 16
+
+.PHONY: bump_sources
+
+bump_sources: vallenar_gse-final
+	python3 scripts/bump_sources.py build/vallenar_gse/final/vallenar_gse.def signoff/vallenar_gse.sources.toml \
+	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
+
 # HAND-OFF
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
 # from the flow's results into one folder.

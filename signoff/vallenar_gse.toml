@@ -1,4 +1,4 @@
-include = "signoff/vallenar_gse.limits.toml"
+include = ["signoff/vallenar_gse.limits.toml", "signoff/vallenar_gse.sources.toml"]
 design = "designs/vallenar_gse.json"
 
 [files]
@@ -75,7 +75,9 @@ stage = "layout"
 reason = "the flow swaps every register for a scan flop after the floorplan and stitches the chains after global placement"
 
 # POWER
-# The workload loads the ring fast, then runs ring_clk at 10 ns for the measured window.
+# The workload loads the ring fast, then runs ring_clk at 10 ns for the measured window. The feed
+# points of the drop analysis are the node chip's bumps over the die, generated into
+# vallenar_gse.sources.toml by make bump_sources.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
