@@ -26,6 +26,19 @@ foreach inst [$::eco_block getInsts] {
   set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# TILE CLOCK PINS
+# On extracted wires the tiles' registers came out up to 121 ps ahead of the latest of the top's
+# own, against 120 ps of skew allowed across the hierarchy. Each tile's core_clk pin gets
+# ECO_TILE_CLOCK_STAGES more buffers, like those of the tree step, ahead of the repair.
+for {set stage 0} {$stage < $::env(ECO_TILE_CLOCK_STAGES)} {incr stage} {
+  set index 0
+  foreach pin [get_pins u_tile_*/core_clk] {
+    set name eco_tile_clock_${index}_$stage
+    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name $name -net_name $name]
+    incr index
+  }
+}
+
 # INPUT HOLD PADDING TAKEN BACK
 # Repair before routing padded the input ports for hold 15 to 20 ps beyond the SDC (input_hold.tcl),
 # which on east_tready and the west stream now costs setup. Hold buffers on setup paths under the
