@@ -301,6 +301,11 @@ path. The top gets 0.33 ns from the clock edge to a tile's ``stall`` pin and the
 from the pin to its last clock-gate or bank enable. The west strip, about 430 um from the
 port, has its own branch with 0.58 ns.
 
+The row copies sample ``east_tready`` about 300 um from its pin with 370 ps of the cycle gone,
+so they are clocked 35 ps after the mean of the top's registers as a stated useful skew. The
+late clock moves slack from the copies' outputs, which reach the tiles' ``stall`` pins with
+room to spare, to their input.
+
 Floorplan
 ---------
 
@@ -344,6 +349,11 @@ north and south are 6.6 and 6.4 um.
 - West stream pins face the input stage, the east stream and ``east_tready`` face the output
   buffer, and the clocks, resets and ``scan_en`` are on the north edge.
 - Top signals route on M1 to M7, with M7 over the tiles left mostly free for them.
+- Every switching port has a buffer at its pin, placed after setup repair so that it stays
+  there.
+- The last timing repair works on the routed and extracted top, before the fill cells. It
+  also adds one buffer stage before each tile's clock pin, which keeps the skew across the
+  hierarchy within 120 ps.
 
 Power
 -----
@@ -356,6 +366,14 @@ straps in its strips and channels, at 2.7 um (M5) and 5.4 um (M6) in the strips,
 The 3 % static drop is shared 1.5 % to the tile and 1.5 % to the top, because the two drops
 add. Each bank counts 2.0 mW for the analysis on top of its view's own clock energy, and
 figures that rest on the banks' typical-only view are estimates.
+
+The node chip feeds the block from bumps over the die, and the top's drop is judged from
+them, not from every strap of the mesh. We assume VDD and VSS bumps in a checkerboard at a
+25 um pitch, so that each rail's bumps stand 50 um apart along a row and 35 um apart on the
+diagonal, with 16 um pads that land on the M9 straps beneath them. At about 3 W/mm2 and
+0.63 V the block draws close to 5 A/mm2, and the M9 mesh is thin, so a coarser bump
+array would spend the top's share in the mesh alone. ``scripts/bump_sources.py`` turns the
+bump array into feed points on the routed top's straps (``make bump_sources``).
 
 Scan and clock gating
 ---------------------
