@@ -117,8 +117,11 @@ Found while fixing the arithmetic, flow control and floorplan
        tiles up to 339 ps late against their 0.33 ns share, about 600 um away.
      - high
      - Each row's reset and stall copies sit in the channel north of their row, sampling the
-       port register's signal, and the west strip keeps its own copy.
-     - Stall-path slack in the top's placement and in flat timing at SS and FF.
+       port register's signal, and the west strip keeps its own copy. The row copies are
+       clocked 35 ps late, because ``east_tready`` then had less room than the copies'
+       outputs.
+     - Stall-path slack in the top's placement and in flat timing at SS and FF (run 11:
+       setup +66 / +322 ps, hold +90 / +44 ps); sign-off slack on ``east_tready`` (run 11).
 
 
 Second review

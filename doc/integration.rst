@@ -103,3 +103,10 @@ Power
 
 The top's M8/M9 mesh takes the supply. The static-drop budget is 3 %, split 1.5 % for the tile
 and 1.5 % for the top. Each bank counts 2.0 mW for the analysis, which is an estimate.
+
+The drop analysis assumes that the node chip lands VDD and VSS bumps on the mesh in a 25 um
+checkerboard with 16 um pads, so that each rail's bumps are 50 um apart along a row
+(``make bump_sources`` writes them as feed points for the routed top). The block draws about
+0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each.
+The top's drop at these bumps is still over its share (the README and ``signoff/pending``
+give the figure).

@@ -370,10 +370,10 @@ figures that rest on the banks' typical-only view are estimates.
 The node chip feeds the block from bumps over the die, and the top's drop is judged from
 them, not from every strap of the mesh. We assume VDD and VSS bumps in a checkerboard at a
 25 um pitch, so that each rail's bumps stand 50 um apart along a row and 35 um apart on the
-diagonal, with 16 um pads that land on the M9 straps beneath them. At about 3 W/mm2 and
-0.63 V the block draws close to 5 A/mm2, and the M9 mesh is thin, so a coarser bump
-array would spend the top's share in the mesh alone. ``scripts/bump_sources.py`` turns the
-bump array into feed points on the routed top's straps (``make bump_sources``).
+diagonal, with 16 um pads that land on the M9 straps beneath them. The block draws about
+3 W/mm2 at the typical corner, over 4 A/mm2 at 0.7 V, through an M9 and M8 mesh of
+0.4 ohm a square. ``scripts/bump_sources.py`` turns the bump array into feed points on the
+routed top's straps (``make bump_sources``).
 
 Scan and clock gating
 ---------------------

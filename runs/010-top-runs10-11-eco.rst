@@ -116,7 +116,37 @@ pitch would lower the figure that the command reads, but by our estimate not bel
 while it concentrates each tile's load, so the layout was not changed for it and the item
 stays open.
 
+Flat timing across the hierarchy
+--------------------------------
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 10
+     - Run 11
+   * - SS setup / hold
+     - +3.0 / -8.5
+     - +13.5 / -12.6
+     - +13.5 / +2.9
+   * - FF setup / hold
+     -
+     - +129.1 / -18.4
+     - +137.2 / -5.8
+   * - Stall paths, SS setup / hold
+     - +56 / +27
+     - +68 / +90
+     - +66 / +90
+   * - Broadcast from the row heads, SS setup / hold
+     - +106 / +82
+     - +75 / +108
+     - +98 / +82
+
+The remaining flat miss is hold at FF from ``east_tready`` into the output register, where
+flat timing counts the port budget from the mean over all sinks, the tiles' earlier
+registers included; the sign-off check reads +2.7 ps there.
+
 Still open after run 11: the flow reaches sign-off's slack only through the ECO, so a change
 upstream needs the ECO's margins checked again, and the input hold margins that the ECO
-takes back on setup-critical ports were set for flat timing, whose hold at the stream ports
-is worse on run 10 than on run 7 (SS -12.6 ps, FF -18.4 ps).
+takes back on setup-critical ports were set for flat timing.

@@ -117,3 +117,33 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 8,043
+   * - 010 run 10
+     - ``3a044c8``
+     - top
+     - GDS, timing ECO, whole sign-off run (stopped in DRC)
+     - +2.0 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 13,538 (top's own)
+   * - 010 run 11
+     - ``3bea6fc``
+     - top
+     - GDS, timing ECO, whole sign-off run
+     - +2.3 (sign-off), +13.5 (flat)
+     - 0
+     - +2.7 (sign-off), -5.8 (flat FF)
+     - 0
+     - 0
+     - 13,538 (top's own)
+   * - tile rerun
+     - ``10775d0``
+     - tile
+     - whole sign-off run, SIGNOFF PASS
+     - +2.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,043
