@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline fixed at RTL freeze: 146.124 x 94.5 um, from the placed area at 70 % utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 13809

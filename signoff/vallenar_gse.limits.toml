@@ -68,3 +68,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_atom"
 max = 2.0
+
+# Outline fixed at RTL freeze: 658.368 x 411.480 um (W = 1.6 H), from the strips at 62 % utilization
+# and the 4 x 4 tile array with channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 270906
