@@ -98,7 +98,23 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
   }
 }
 puts "eco: $::eco_skewed clock delay buffers for useful skew"
+
+# INPUT HOLD FOR FLAT TIMING
+# Flat timing counts the port budgets from the mean arrival over the tiles' registers too, which
+# read east_tready's hold 8.5 ps worse than this round did in run 11 (-5.8 ps against +2.7 ps),
+# where setup on the same paths had 55 ps or more. Hold repair takes the inputs to
+# ECO_INPUT_HOLD_MARGIN below the SDC's earliest arrival, and the SDC is read again after it.
+foreach port [get_ports {scan_in* west_tdata* west_tvalid west_tlast east_tready ring_in ring_shift ring_commit}] {
+  set name [get_full_name $port]
+  set clock core_clk
+  if { [string match ring_* $name]
+       || ([regexp {^scan_in\[([0-9]+)\]$} $name -> chain] && $chain % 9 == 8) } {
+    set clock ring_clk
+  }
+  set_input_delay {*}[at_mean_arrival $clock] -min -$::env(ECO_INPUT_HOLD_MARGIN) $port
+}
 repair_timing_helper -hold
+source $::env(TOP_SDC_FILE)
 
 # LEGALIZATION
 # Only new and resized cells may move: the others are locked around the placer.
