@@ -5,6 +5,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 CHECKS_PYTHON ?= python3
 CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
+FLOW_HOME ?= /opt/orfs/flow
 
 # Newest of the listed files, so that each check reads the latest database of its level.
 newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
@@ -16,9 +17,9 @@ CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,fin
 CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
-  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative
+  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-drc-banks
 
-checks: check-floorplan check-vt check-reset check-scan check-skew
+checks: check-floorplan check-vt check-reset check-scan check-skew check-drc-banks
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -129,6 +130,18 @@ FLOORPLAN_TILE_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.p
 FLOORPLAN_TOP_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level vallenar_gse \
   --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF)
 
+# RULE MARKERS ON THE BANKS' PINS
+# The sign-off deck exempts the markers on a black-box macro's pins only where the macro is placed at
+# the level that it judges. At the top the banks sit inside the tiles, so this holds every marker of
+# the rules that the top's whole run fails to the banks' pins on the rule's layer.
+DRC_BANKS_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_drc_banks.py \
+  --top-def $(CHECKS_ROOT)/build/vallenar_gse/final/vallenar_gse.def --tile-def $(CHECKS_ROOT)/build/gse_tile/final/gse_tile.def \
+  --tile-lef $(CHECK_TILE_LEF) --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+check-drc-banks:
+	$(DRC_BANKS_CHECK) --report $(CHECKS_ROOT)/build/signoff/vallenar_gse/report.json \
+	  --violations $(CHECKS_ROOT)/build/signoff/vallenar_gse/drc/violations.txt
+
 check-negative:
 	$(call expect_failure,bad_pin_side,^FAIL pin_sides,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_pin_side.defedit)
 	$(call expect_failure,bad_bank_rotated,^FAIL bank_grid,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_bank_rotated.defedit)
@@ -142,4 +155,6 @@ check-negative:
 	$(call expect_failure,bad_skew,^FAIL check_skew: core_clk skew,1,SKEW_LEVEL=gse_tile SKEW_CORNER=SS \
 	  SKEW_OUT=$(CHECKS_BUILD)/negative/bad_skew SKEW_EXTRA_TCL=$(CHECKS_CASES)/bad_skew.tcl \
 	  $(SKEW_TOOL) -no_init -exit $(CHECKS_ROOT)/scripts/check_skew.tcl)
+	$(call expect_failure,bad_drc_marker,^FAIL drc_banks,1,$(DRC_BANKS_CHECK) --report $(CHECKS_CASES)/bad_drc_report.json \
+	  --violations $(CHECKS_CASES)/bad_drc_violations.txt)
 	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)
