@@ -82,20 +82,18 @@ bump_sources: vallenar_gse-final
 	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
 
 # HAND-OFF
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
-# from the flow's results into one folder.
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with the
+# reference model and a manifest, gathered from the flow's results into one
+# folder. Each mode's SDC is written again with its port budgets resolved, so
+# that it reads without the sign-off command. The steps are in tools/handoff.mk.
 HANDOFF := build/handoff
 
 .PHONY: handoff signoff
 
 handoff: gse_tile-views vallenar_gse-views
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF)/ && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/ && \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level.func.sdc && \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level.shift.sdc || exit 1; \
-	done
+	$(MAKE) --no-print-directory -j1 handoff-files handoff-sdc handoff-sdc-check handoff-manifest
+
+include tools/handoff.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, a whole run of the sign-off

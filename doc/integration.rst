@@ -11,9 +11,19 @@ Views
 ``make handoff`` gathers the hand-off views of both levels into ``build/handoff``: GDS with
 the 16 tiles merged at the top, LEF, Liberty for SS, TT and FF (each corner written in a
 session of its own, from the functional SDC without its driving-cell lines), the final
-netlists with scan, the extracted SPEF, and the SDC of each mode. The bank macros are black
-boxes in every view. Their timing is the kit's typical view, so figures that rest on it are
-estimates.
+netlists with scan, one SPEF for each level, the SDC of each mode and the reference model. A
+manifest there gives each file's level and checksum and the commit that the folder was built
+from. The tile's LEF, Liberty and GDS are the files that the top's flow and sign-off runs
+read. The kit has a single set of extraction rules, so the parasitics do not depend on the
+corner and one SPEF serves SS, TT and FF. The sign-off command extracts again with its own
+via resistances, and on the tile it reads setup at SS 3.6 ps better than the handed-off SPEF
+does. Each mode's SDC is written by the router with the port budgets as plain commands, so it
+needs no sign-off installation. Every budget refers to one register near the mean clock
+arrival at all three corners, whereas the sign-off command picks a register at each corner,
+so setup slack on port paths can differ from sign-off's by a few picoseconds. The written
+files keep no comments, and the reason for each exception stands in the project's
+constraints. The bank macros are black boxes in every view. Their timing is the kit's
+typical view, so figures that rest on it are estimates.
 
 Outline and pins
 ----------------
