@@ -96,10 +96,25 @@ handoff: gse_tile-views vallenar_gse-views
 include tools/handoff.mk
 
 # SIGN-OFF
-# Every level from its committed sources to GDS, a whole run of the sign-off
-# command at each level (the tile first, since the top takes its views), and
-# the project's own checks.
-signoff: handoff
-	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/gse_tile
-	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_JOBS) --out build/signoff/vallenar_gse
-	$(MAKE) equiv checks vallenar_gse-flat_timing
+# Every level from its committed sources to GDS, a whole run of the sign-off command at each
+# level, and the project's own checks. Under make -j2 the tile's run goes beside the top's flow,
+# which needs only the tile's views. The top's run comes after the tile's, whose verdict on the
+# tile's GDS its DRC and LVS read. A whole run takes the machine's cores, most of them for the
+# top's DRC windows.
+SIGNOFF_WHOLE_JOBS ?= $(shell nproc)
+
+.PHONY: signoff-gse_tile signoff-vallenar_gse
+
+signoff-gse_tile: gse_tile-views
+	@date +'%T sign-off run of gse_tile starts'
+	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff/gse_tile
+	@date +'%T sign-off run of gse_tile ends'
+
+signoff-vallenar_gse: signoff-gse_tile vallenar_gse-views
+	@date +'%T sign-off run of vallenar_gse starts'
+	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff/vallenar_gse
+	@date +'%T sign-off run of vallenar_gse ends'
+
+signoff: signoff-vallenar_gse
+	$(MAKE) handoff equiv checks vallenar_gse-flat_timing
+	@date +'%T own checks end'
