@@ -72,15 +72,18 @@ if { [get_lib_cells -quiet */gse_tile] ne "" } {
   fail "gse_tile was bound to a Liberty view, not to its netlist"
 }
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 read_spef $top_spef
 foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
+
+# CONSTRAINTS
+# The port budgets refer to the register nearest the mean clock arrival when the SDC is read, so
+# the parasitics come first. Read the other way round, run 11 read the worst hold at FF 4.1 ps worse.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 proc path_slack { label delay args } {
