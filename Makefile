@@ -10,8 +10,9 @@ all: gse_tile-views vallenar_gse-final
 tile: gse_tile-views
 top: vallenar_gse-final
 
-# The top instantiates the hardened tile through its LEF and Liberty.
-vallenar_gse-synth: gse_tile-views
+# The top instantiates the hardened tile through its LEF and Liberty, and each top stage's
+# own make runs the stages before it.
+$(addprefix vallenar_gse-,$(STAGES) synth_counts): gse_tile-views
 
 # Flat timing reads both levels' final netlists and parasitics.
 vallenar_gse-flat_timing: gse_tile-final vallenar_gse-final
