@@ -52,34 +52,22 @@ puts "pdn: $west_straps extra M7 strap pairs over the west strip, $east_straps o
 # TILE FEED
 # The drop analysis feeds each tile's current into its nine M6 supply pin pairs at the tile's
 # centre x, and the pins are only 0.288 um wide: fed from M7 straps 5 to 6 um away, 27 of the
-# 37 mV read at a tile lay in those pins. A VDD strap stands on each tile column's centre, with a
-# VSS strap 0.2 um to either side (the grid generator drops closer ones). The M8 straps follow
-# each tile row, VSS 0.16 um below and VDD 0.16 um above each pin pair, so that the M7 leg
-# from a pin to its M8 strap is short. M8 and M9 carry no signals, so their straps take 1.7 um
-# at a 5.4 um pitch, the widest that keeps the 1.0 um spacing of such long wires.
-set tile_x {}
+# 37 mV read at a tile lay in those pins. Straps on each tile's centre come in on the routed top
+# (tile_feed.tcl): run 12, which drew them down the whole die here, came out with a clock tree
+# about 100 ps longer and 30 to 40 ps short of setup at SS. Here the M8 straps follow each tile
+# row, VSS 0.16 um below and VDD 0.16 um above each pin pair, so that the M7 leg from a pin to
+# its M8 strap is short. M8 and M9 carry no signals, so their straps take 1.7 um at a 5.4 um
+# pitch, the widest that keeps the 1.0 um spacing of such long wires.
 set tile_y {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
-    lappend tile_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
     lappend tile_y [ord::dbu_to_microns [[$inst getBBox] yMin]]
   }
 }
-set tile_x [lsort -real -unique $tile_x]
-set tile_y [lsort -real -unique $tile_y]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set tile_width 146.124
-set first_centre [expr { [lindex $tile_x 0] + $tile_width / 2.0 }]
-set column_pitch [expr { [lindex $tile_x 1] - [lindex $tile_x 0] }]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $column_pitch -nets VDD \
-  -offset [expr { $first_centre - $core_west }] -number_of_straps [llength $tile_x]
-foreach side {-1 1} {
-  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $column_pitch -nets VSS \
-    -offset [expr { $first_centre + $side * 0.744 - $core_west }] -number_of_straps [llength $tile_x]
-}
 
 # The first VSS strap of a row is centred 2.082 um above the tile's edge.
-foreach row_y $tile_y {
+foreach row_y [lsort -real -unique $tile_y] {
   add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -starts_with GROUND \
     -offset [expr { $row_y + 2.082 - $core_south }] -number_of_straps 18
 }
