@@ -13,17 +13,18 @@ proc feed_units { microns } {
 }
 
 # VIA ARRAYS
+# The M7-M8 arrays are named by the M8 strap's width.
 set feed_pin_via ""
-set feed_m8_via ""
+array unset feed_m8_vias
 foreach via [$::feed_block getVias] {
   if { [string match via6_7_544_288_* [$via getName]] } {
     set feed_pin_via $via
   }
-  if { [string match via7_8_544_1700_* [$via getName]] } {
-    set feed_m8_via $via
+  if { [regexp {^via7_8_544_([0-9]+)_} [$via getName] -> width] } {
+    set feed_m8_vias($width) $via
   }
 }
-if { $feed_pin_via eq "" || $feed_m8_via eq "" } {
+if { $feed_pin_via eq "" || [array size feed_m8_vias] == 0 } {
   error "tile_feed: the grid has no M6-M7 or M7-M8 via array for 0.544 um straps"
 }
 
@@ -124,8 +125,12 @@ foreach strap $feed_straps {
       if { [$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box xMin] > $x1 || [$box xMax] < $x2 } {
         continue
       }
+      set height [expr { [$box yMax] - [$box yMin] }]
       if { [$box yMin] >= $y1 && [$box yMax] <= $y2 } {
-        odb::dbSBox_create $swire $feed_m8_via $x [expr { ([$box yMin] + [$box yMax]) / 2 }] STRIPE
+        if { ![info exists feed_m8_vias($height)] } {
+          error "tile_feed: no M7-M8 via array for an M8 strap of [ord::dbu_to_microns $height] um"
+        }
+        odb::dbSBox_create $swire $feed_m8_vias($height) $x [expr { ([$box yMin] + [$box yMax]) / 2 }] STRIPE
         incr feed_vias
       }
     }
