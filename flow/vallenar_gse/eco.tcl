@@ -63,6 +63,7 @@ puts "eco: [llength $::eco_hold_buffers] hold buffers on setup paths under the m
 # Pin swaps and buffer removal would change the wiring of cells that stay where they are, so the
 # round sizes, buffers and moves only.
 global_route -start_incremental
+source [file join [file dirname [info script]] upper_grid.tcl]
 source [file join [file dirname [info script]] tile_feed.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)

@@ -48,30 +48,8 @@ if { $east_straps > 0 } {
     -number_of_straps $east_straps
 }
 puts "pdn: $west_straps extra M7 strap pairs over the west strip, $east_straps over the east strip"
-
-# TILE FEED
-# The drop analysis feeds each tile's current into its nine M6 supply pin pairs at the tile's
-# centre x, and the pins are only 0.288 um wide: fed from M7 straps 5 to 6 um away, 27 of the
-# 37 mV read at a tile lay in those pins. Straps on each tile's centre come in on the routed top
-# (tile_feed.tcl): run 12, which drew them down the whole die here, came out with a clock tree
-# about 100 ps longer and 30 to 40 ps short of setup at SS. Here the M8 straps follow each tile
-# row, VSS 0.16 um below and VDD 0.16 um above each pin pair, so that the M7 leg from a pin to
-# its M8 strap is short. M8 and M9 carry no signals, so their straps take 1.7 um at a 5.4 um
-# pitch, the widest that keeps the 1.0 um spacing of such long wires.
-set tile_y {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "BLOCK" } {
-    lappend tile_y [ord::dbu_to_microns [[$inst getBBox] yMin]]
-  }
-}
-set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-
-# The first VSS strap of a row is centred 2.082 um above the tile's edge.
-foreach row_y [lsort -real -unique $tile_y] {
-  add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -starts_with GROUND \
-    -offset [expr { $row_y + 2.082 - $core_south }] -number_of_straps 18
-}
-add_pdn_stripe -grid top -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
