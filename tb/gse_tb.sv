@@ -650,6 +650,362 @@ module gse_tb;
     end
   endfunction
 
+  // LONE TILE
+  // A tile of the bench's own, driven at its ports, shows what the array hides: a tile's outputs
+  // between atom records, in a freeze and in reset. Its records keep the top's pacing, and the
+  // weights of an atom follow WAVE_GAP unfrozen cycles after it.
+  localparam logic [1:0] LONE_X = 2'd1;
+  localparam logic [1:0] LONE_Y = 2'd2;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] kind;
+    logic late;
+    logic [3*POS_W-1:0] pos;
+    logic [CHARGE_W-1:0] charge;
+    logic [ROW_SLOT_W-1:0] slot;
+  } atom_wave_t;
+
+  typedef struct packed {
+    logic valid;
+    logic [4*COEF_W-1:0] wx;
+    logic [4*COEF_W-1:0] dx;
+    logic [COEF_W-1:0] wy;
+    logic [COEF_W-1:0] dy;
+    logic [4*COEF_W-1:0] wz;
+    logic [4*COEF_W-1:0] dz;
+  } weight_wave_t;
+
+  typedef struct {
+    atom_wave_t wave;
+    int gap;                               // unfrozen cycles after the previous record
+  } lone_record_t;
+
+  logic lone_rst = 1'b1;
+  logic lone_stall = 1'b0;
+  atom_wave_t lone_atom_in = '0;
+  weight_wave_t lone_weight_in = '0;
+  logic [3:0][SUM_W-1:0] lone_sum_in = '0;
+  atom_wave_t lone_atom_out;
+  weight_wave_t lone_weight_out;
+  logic [3:0][SUM_W-1:0] lone_sum_out;
+  logic lone_ring_out;
+  logic [TILE_CHAINS-1:0] lone_scan_out;
+
+  gse_tile lone_tile (
+    .atom_in_valid    (lone_atom_in.valid),
+    .atom_in_kind     (lone_atom_in.kind),
+    .atom_in_late     (lone_atom_in.late),
+    .atom_in_pos      (lone_atom_in.pos),
+    .atom_in_charge   (lone_atom_in.charge),
+    .atom_in_slot     (lone_atom_in.slot),
+    .weight_in_valid  (lone_weight_in.valid),
+    .weight_in_wx     (lone_weight_in.wx),
+    .weight_in_dx     (lone_weight_in.dx),
+    .weight_in_wy     (lone_weight_in.wy),
+    .weight_in_dy     (lone_weight_in.dy),
+    .weight_in_wz     (lone_weight_in.wz),
+    .weight_in_dz     (lone_weight_in.dz),
+    .sum_in_pot       (lone_sum_in[0]),
+    .sum_in_fx        (lone_sum_in[1]),
+    .sum_in_fy        (lone_sum_in[2]),
+    .sum_in_fz        (lone_sum_in[3]),
+    .ring_in          (1'b0),
+    .scan_in          ({TILE_CHAINS{1'b0}}),
+    .atom_out_valid   (lone_atom_out.valid),
+    .atom_out_kind    (lone_atom_out.kind),
+    .atom_out_late    (lone_atom_out.late),
+    .atom_out_pos     (lone_atom_out.pos),
+    .atom_out_charge  (lone_atom_out.charge),
+    .atom_out_slot    (lone_atom_out.slot),
+    .weight_out_valid (lone_weight_out.valid),
+    .weight_out_wx    (lone_weight_out.wx),
+    .weight_out_dx    (lone_weight_out.dx),
+    .weight_out_wy    (lone_weight_out.wy),
+    .weight_out_dy    (lone_weight_out.dy),
+    .weight_out_wz    (lone_weight_out.wz),
+    .weight_out_dz    (lone_weight_out.dz),
+    .sum_out_pot      (lone_sum_out[0]),
+    .sum_out_fx       (lone_sum_out[1]),
+    .sum_out_fy       (lone_sum_out[2]),
+    .sum_out_fz       (lone_sum_out[3]),
+    .ring_out         (lone_ring_out),
+    .scan_out         (lone_scan_out),
+    .core_clk         (core_clk),
+    .ring_clk         (ring_clk),
+    .core_rst         (lone_rst),
+    .ring_rst         (!ring_rst_n),
+    .stall            (lone_stall),
+    .ring_shift       (1'b0),
+    .ring_commit      (1'b0),
+    .scan_en          (1'b0),
+    .tile_x           (LONE_X),
+    .tile_y           (LONE_Y)
+  );
+
+  // The lone tile draws from a generator of its own, so the array's runs see the same stimulus
+  // with or without it.
+  logic [31:0] lone_random_state = 32'h2545f491;
+
+  function automatic logic [31:0] lone_random();
+    lone_random_state ^= lone_random_state << 13;
+    lone_random_state ^= lone_random_state >> 17;
+    lone_random_state ^= lone_random_state << 5;
+    return lone_random_state;
+  endfunction
+
+  function automatic int lone_range(int low, int high);
+    return low + int'(lone_random() % 32'(high - low + 1));
+  endfunction
+
+  lone_record_t lone_queue [$];
+  weight_wave_t lone_weights [$];
+  int lone_weight_due [$];
+  int lone_quiet = 0;
+  int lone_freeze_left = 0;
+  int lone_freeze_percent = 0;
+  int lone_reset_left = 0;
+  int lone_settle = 0;
+
+  // the edge just past: inputs as the tile sampled them, and outputs before it
+  logic lone_checking = 1'b0;
+  logic lone_was_stall = 1'b0;
+  logic lone_was_rst = 1'b1;
+  logic lone_was_rst_before = 1'b0;
+  atom_wave_t lone_was_atom_in;
+  weight_wave_t lone_was_weight_in;
+  atom_wave_t lone_was_atom_out;
+  weight_wave_t lone_was_weight_out;
+  logic [3:0][SUM_W-1:0] lone_was_sum_out;
+  logic [SUM_GAP:1] lone_atom_stage = '0;
+
+  int lone_atoms = 0;
+  int lone_loads = 0;
+  int lone_sum_updates = 0;
+  int lone_freezes = 0;
+  int lone_resets = 0;
+  logic lone_done = 1'b0;
+
+  // A valid output is high only for a record offered at an unfrozen edge or held over a frozen one,
+  // is low once core_rst has been high at two edges, and outside reset follows its input.
+  function automatic void lone_check_valid(string wave, logic now, logic held, logic offered);
+    logic expected;
+    expected = lone_was_stall ? held : offered;
+    if (now === 1'b1 && expected !== 1'b1) begin
+      fail($sformatf("lone tile: %s_out_valid rose with no record offered", wave));
+    end
+    if (lone_was_rst && lone_was_rst_before && now !== 1'b0) begin
+      fail($sformatf("lone tile: %s_out_valid is %b in reset", wave, now));
+    end
+    if (!lone_was_rst && !lone_was_rst_before && now !== expected) begin
+      fail($sformatf("lone tile: %s_out_valid is %b, expected %b", wave, now, expected));
+    end
+  endfunction
+
+  function automatic void lone_check();
+    logic atom_load;
+    logic weight_load;
+
+    // wave registers
+    lone_check_valid("atom", lone_atom_out.valid, lone_was_atom_out.valid, lone_was_atom_in.valid);
+    lone_check_valid("weight", lone_weight_out.valid, lone_was_weight_out.valid, lone_was_weight_in.valid);
+    atom_load = !lone_was_stall && lone_was_atom_in.valid;
+    weight_load = !lone_was_stall && lone_was_weight_in.valid;
+    if (lone_atom_out[ATOM_WAVE_W-2:0] !== (atom_load ? lone_was_atom_in[ATOM_WAVE_W-2:0]
+                                                      : lone_was_atom_out[ATOM_WAVE_W-2:0])) begin
+      fail("lone tile: atom wave data is not the last record offered at an unfrozen edge");
+    end
+    if (lone_weight_out[WEIGHT_WAVE_W-2:0] !== (weight_load ? lone_was_weight_in[WEIGHT_WAVE_W-2:0]
+                                                            : lone_was_weight_out[WEIGHT_WAVE_W-2:0])) begin
+      fail("lone tile: weight wave data is not the last weights offered at an unfrozen edge");
+    end
+
+    // Only an atom record that reaches the row-sum stage at an unfrozen edge may change sum_out.
+    // Loads pass through the same stages and must leave it alone.
+    if (lone_sum_out !== lone_was_sum_out) begin
+      if (!lone_was_stall && lone_atom_stage[SUM_GAP]) begin
+        lone_sum_updates++;
+      end else begin
+        fail($sformatf("lone tile: sum_out changed %s with no atom record at the row-sum stage",
+                       lone_was_stall ? "in a frozen cycle" : "at an unfrozen edge"));
+      end
+    end
+
+    // stage of each atom record, counted from the wave register
+    if (!lone_was_stall) begin
+      lone_atom_stage[SUM_GAP:2] = lone_atom_stage[SUM_GAP-1:1];
+      if (lone_atom_out.valid === 1'b1 && lone_atom_out.kind == KIND_ATOM) begin
+        lone_atoms++;
+      end else if (lone_atom_out.valid === 1'b1) begin
+        lone_loads++;
+      end
+    end
+    lone_atom_stage[1] = lone_atom_out.valid === 1'b1 && lone_atom_out.kind == KIND_ATOM;
+  endfunction
+
+  function automatic void lone_drive();
+    if (lone_reset_left > 0) begin
+      // the logic ahead of the tile is in reset too
+      lone_rst = 1'b1;
+      lone_reset_left--;
+      lone_stall = 1'b0;
+      lone_freeze_left = 0;
+      lone_atom_in.valid = 1'b0;
+      lone_weight_in.valid = 1'b0;
+      lone_weights.delete();
+      lone_weight_due.delete();
+      lone_quiet = 0;
+      lone_settle = 2;
+      return;
+    end
+    lone_rst = 1'b0;
+
+    // freeze
+    if (lone_freeze_left == 0 && lone_settle == 0 && lone_range(0, 99) < lone_freeze_percent) begin
+      lone_freeze_left = lone_range(1, 3);
+      lone_freezes++;
+    end
+    lone_stall = lone_freeze_left > 0;
+    if (lone_stall) begin
+      lone_freeze_left--;
+      return;
+    end
+    if (lone_settle > 0) begin
+      lone_settle--;
+    end
+
+    // weights of earlier atoms
+    lone_weight_in.valid = 1'b0;
+    foreach (lone_weight_due[i]) begin
+      lone_weight_due[i]--;
+    end
+    if (lone_weight_due.size() > 0 && lone_weight_due[0] == 0) begin
+      lone_weight_in = lone_weights.pop_front();
+      void'(lone_weight_due.pop_front());
+    end
+
+    // next record
+    lone_atom_in.valid = 1'b0;
+    lone_quiet++;
+    if (lone_settle == 0 && lone_queue.size() > 0 && lone_quiet >= lone_queue[0].gap) begin
+      lone_atom_in = lone_queue.pop_front().wave;
+      lone_quiet = 0;
+      if (lone_atom_in.kind == KIND_ATOM) begin
+        logic [32*11-1:0] bits;
+        for (int i = 0; i < 11; i++) begin
+          bits[32 * i +: 32] = lone_random();
+        end
+        lone_weights.push_back({1'b1, bits[WEIGHT_WAVE_W-2:0]});
+        lone_weight_due.push_back(WAVE_GAP);
+      end
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      lone_sum_in[c] = SUM_W'({lone_random(), lone_random()});
+    end
+  endfunction
+
+  // The step runs in one place, whatever the sequence below is waiting for, so that it is compiled
+  // once and not into every wait of the sequence.
+  logic lone_active = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (lone_active) begin
+      if (lone_checking) begin
+        lone_check();
+      end
+      lone_was_atom_out = lone_atom_out;
+      lone_was_weight_out = lone_weight_out;
+      lone_was_sum_out = lone_sum_out;
+      lone_drive();
+      lone_was_rst_before = lone_was_rst;
+      lone_was_rst = lone_rst;
+      lone_was_stall = lone_stall;
+      lone_was_atom_in = lone_atom_in;
+      lone_was_weight_in = lone_weight_in;
+    end
+  end
+
+  task automatic lone_reset(int length);
+    lone_reset_left = length;
+    lone_resets++;
+    do begin
+      @(negedge core_clk);
+    end while (lone_reset_left > 0 || lone_settle > 0);
+  endtask
+
+  task automatic lone_send(logic [1:0] kind, logic [3*POS_W-1:0] pos, logic [ROW_SLOT_W-1:0] slot);
+    lone_record_t record;
+    record.wave = {1'b1, kind, 1'(lone_random()), pos, CHARGE_W'(lone_random()), slot};
+    record.gap = lone_range(CYCLES_PER_ATOM, CYCLES_PER_ATOM + 2);
+    lone_queue.push_back(record);
+  endtask
+
+  // A load's word travels in the position field, its address in the slot field with the row's mask
+  // bits above it.
+  task automatic lone_send_load(logic [1:0] kind, logic [7:0] address, logic [3:0] row_mask);
+    lone_send(kind, {8'h00, lone_random(), lone_random()}, {20'h00000, row_mask, address});
+  endtask
+
+  task automatic lone_drain();
+    do begin
+      @(negedge core_clk);
+    end while (lone_queue.size() > 0 || lone_weight_due.size() > 0);
+    repeat (SUM_GAP + 4) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic lone_tile_run();
+    lone_random_state ^= 32'(seed);
+    lone_active = 1'b1;
+    lone_reset(3);
+    lone_checking = 1'b1;
+    lone_reset(3);
+
+    // every grid word, while the tile's outputs must hold
+    lone_freeze_percent = 10;
+    for (int address = 0; address < BANK_WORDS; address++) begin
+      lone_send_load(KIND_GRID_LOAD, 8'(address), 4'(1 << LONE_X) | 4'(lone_random()));
+    end
+    lone_drain();
+
+    // atoms between loads of either kind; the tile's own pair slot stays empty
+    lone_freeze_percent = 15;
+    for (int i = 0; i < 160; i++) begin
+      logic [ROW_SLOT_W-1:0] slot;
+      case (lone_range(0, 6))
+        0, 1: lone_send_load(KIND_GRID_LOAD, 8'(lone_random()), 4'(lone_random()));
+        2: lone_send_load(KIND_ATOM_LOAD, 8'(lone_random()), 4'(lone_random()));
+        default: begin
+          slot = ROW_SLOT_W'(lone_random());
+          slot[B1_SLOT_W * LONE_X + 7] = 1'b0;
+          lone_send(KIND_ATOM, (3*POS_W)'({lone_random(), lone_random(), lone_random()}), slot);
+        end
+      endcase
+    end
+    lone_drain();
+
+    // loads only, with resets of 1 to 4 cycles while they are in the tile
+    for (int i = 0; i < 96; i++) begin
+      lone_send_load(lone_range(0, 1) ? KIND_GRID_LOAD : KIND_ATOM_LOAD, 8'(lone_random()), 4'(lone_random()));
+      if (i % 12 == 11) begin
+        do begin
+          @(negedge core_clk);
+        end while (lone_queue.size() > 0);
+        repeat (lone_range(1, 8)) begin
+          @(negedge core_clk);
+        end
+        lone_reset(lone_range(1, 4));
+      end
+    end
+    lone_freeze_percent = 0;
+    lone_drain();
+    lone_checking = 1'b0;
+    lone_active = 1'b0;
+    lone_done = 1'b1;
+  endtask
+
   // RUN CONTROL
 
   task automatic wait_cycles(int count);
@@ -721,8 +1077,15 @@ module gse_tb;
              test_name, seed, atoms_accepted, loads_accepted, discarded, checked);
     $display("run %s: %0d pairs inside the cut-off, %0d second beats in a first frozen cycle, %0d saturated fields (%0d high, %0d low)",
              test_name, pairs_inside, late_cases, saturated_high + saturated_low, saturated_high, saturated_low);
+    $display("run %s: lone tile took %0d atom records and %0d loads, changed sum_out %0d times, %0d freezes, %0d resets",
+             test_name, lone_atoms, lone_loads, lone_sum_updates, lone_freezes, lone_resets);
     if (checked == 0) begin
       fail("no force record was checked");
+    end
+    if (!lone_done) begin
+      fail("the lone tile's sequence did not finish");
+    end else if (lone_atoms == 0 || lone_loads == 0 || lone_sum_updates == 0 || lone_freezes == 0 || lone_resets == 0) begin
+      fail("the lone tile's sequence left a case out");
     end
     if (atoms_accepted > 0 && pairs_inside == 0) begin
       fail("no pair inside the cut-off was exercised");
@@ -868,7 +1231,7 @@ module gse_tb;
       beat0 = atom_beat0(near(0, 2 << 20), near(1, 2 << 20), near(2, 2 << 20), typical_charge());
       beat1 = random_slots(60);
       tile = $urandom_range(0, TILES - 1);
-      case ($urandom % 4)
+      case ($urandom % 5)
         0: begin
           send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, $urandom % 2), 16'(1 << tile) | 16'($urandom),
                     typical_potentials());
@@ -877,6 +1240,12 @@ module gse_tb;
           // two loads of one word, the later one wins
           send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 0), 16'(1 << tile), typical_potentials());
           send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 0), 16'(1 << tile), typical_potentials());
+        end
+        2: begin
+          // Both words of the column, back to back. A freeze that lets the second load's address and
+          // word move while the first waits frozen one stage ahead would write them in place of the first.
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 0), 16'(1 << tile), typical_potentials());
+          send_load(KIND_GRID_LOAD, grid_word_address(beat0, tile, 1), 16'(1 << tile), typical_potentials());
         end
         default: begin
           index = $urandom_range(0, 127);
@@ -1206,6 +1575,9 @@ module gse_tb;
       center = '{24'hf00000, 24'h080000, 24'hff0000};
     end
 
+    fork
+      lone_tile_run();
+    join_none
     start_up();
 
     case (test_name)
