@@ -17,9 +17,9 @@ CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,fin
 CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
-  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-drc-banks
+  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-drc-banks check-freeze
 
-checks: check-floorplan check-vt check-reset check-scan check-skew check-drc-banks
+checks: check-floorplan check-vt check-reset check-freeze check-scan check-skew check-drc-banks
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -72,6 +72,47 @@ $(RESET_BUILD)/bad/rtl/gse_east_merge.sv: $(CHECKS_CASES)/bad_reset_gse_east_mer
 
 check-reset-bad: $(RESET_BUILD)/bad/rtl/gse_east_merge.sv
 	$(call reset_run,$(RESET_BUILD)/bad/rtl,$(RESET_BUILD)/bad)
+
+# FROZEN PIPELINE
+# The bench with tb/gse_freeze_check.sv bound into the pipeline's modules: no pipeline clock gate
+# may pulse, and no stall-enabled register may change, at an edge where the stall is registered.
+# The sign-off bench may not reach inside the design, so this runs in the simulator alone.
+FREEZE_BUILD := $(CHECKS_BUILD)/freeze
+FREEZE_RUNS := phases:1 loads:5
+FREEZE_BENCH := $(CHECKS_ROOT)/model/gse_model_pkg.sv $(CHECKS_ROOT)/tb/gse_tb.sv $(CHECKS_ROOT)/tb/gse_freeze_check.sv \
+  $(CHECKS_ROOT)/tb/ICGx1_ASAP7_75t_L.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv
+
+# $(1) folder of the RTL, $(2) run folder
+define freeze_run
+	@mkdir -p $(2)
+	@set -e; for run in $(FREEZE_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(CHECKS_PYTHON) -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open(sys.argv[2]))["files"]))' \
+	    $(1) $(CHECKS_ROOT)/designs/vallenar_gse.json > $(2)/$$test.f; \
+	  for file in $(FREEZE_BENCH); do echo $$file >> $(2)/$$test.f; done; \
+	  echo "+incdir+$(CHECKS_CASES) +test=$$test +seed=$$seed" >> $(2)/$$test.f; \
+	  status=0; $(FOURSTATE_SIM) $(2)/$$test.f gse_tb $$seed $(2)/$$test.log || status=$$?; \
+	  errors=$$(grep -c 'frozen edge' $(2)/$$test.log || true); \
+	  if [ $$status -eq 0 ] && [ $$errors -eq 0 ] && grep -q 'BENCH PASS' $(2)/$$test.log; then \
+	    echo "freeze: $$test seed $$seed passes"; \
+	  else \
+	    echo "freeze: FAIL $$test seed $$seed, exit $$status, $$errors frozen-edge errors"; grep -m3 'frozen edge' $(2)/$$test.log; exit 1; \
+	  fi; \
+	done
+endef
+
+check-freeze:
+	$(call freeze_run,$(CHECKS_ROOT)/rtl,$(FREEZE_BUILD)/rtl)
+
+# Copies of the RTL with the stall left out of one atom-path gate and of one load gate.
+$(FREEZE_BUILD)/bad_%/rtl/gse_tile_control.sv: $(CHECKS_CASES)/bad_freeze_%_gse_tile_control.sed $(wildcard $(CHECKS_ROOT)/rtl/*.sv)
+	rm -rf $(FREEZE_BUILD)/bad_$*/rtl && mkdir -p $(FREEZE_BUILD)/bad_$*/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(FREEZE_BUILD)/bad_$*/rtl/
+	sed -i -f $< $@
+	! cmp -s $(CHECKS_ROOT)/rtl/gse_tile_control.sv $@
+
+check-freeze-bad-%: $(FREEZE_BUILD)/bad_%/rtl/gse_tile_control.sv
+	$(call freeze_run,$(FREEZE_BUILD)/bad_$*/rtl,$(FREEZE_BUILD)/bad_$*)
 
 # SCAN FLUSH SIMULATION
 # The latest layout of each level with stitched chains, final if it is newer than the placement.
@@ -157,4 +198,6 @@ check-negative:
 	  $(SKEW_TOOL) -no_init -exit $(CHECKS_ROOT)/scripts/check_skew.tcl)
 	$(call expect_failure,bad_drc_marker,^FAIL drc_banks,1,$(DRC_BANKS_CHECK) --report $(CHECKS_CASES)/bad_drc_report.json \
 	  --violations $(CHECKS_CASES)/bad_drc_violations.txt)
+	$(call expect_failure,bad_freeze_atom_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-atom_gate)
+	$(call expect_failure,bad_freeze_load_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-load_gate)
 	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)
