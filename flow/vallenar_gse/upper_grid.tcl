@@ -95,9 +95,19 @@ foreach name {VDD VSS} {
 lassign [lindex [lsort -integer -index 0 $starts] 0] west name
 set y1 [lindex [grid_span $grid_extent(VDD,M9) 1] 0]
 set y2 [lindex [grid_span $grid_extent(VDD,M9) 3] end]
-set core_east [[$::grid_block getCoreArea] xMax]
+# An M9 strap stands only where both nets' M8 straps reach under it, so that each one lands.
+set reach_west 0
+set reach_east [[$::grid_block getDieArea] xMax]
+foreach key {VDD,M8 VSS,M8} {
+  set reach_west [expr { max($reach_west, [lindex [grid_span $grid_extent($key) 0] 0]) }]
+  set reach_east [expr { min($reach_east, [lindex [grid_span $grid_extent($key) 2] end]) }]
+}
 set x [expr { $west + $half }]
-while { $x + $half <= $core_east } {
+while { $x - $half < $reach_west } {
+  set x [expr { $x + [grid_units 2.7] }]
+  set name [expr { $name eq "VDD" ? "VSS" : "VDD" }]
+}
+while { $x + $half <= $reach_east } {
   lappend grid_straps [list $name M9 [expr { $x - $half }] $y1 [expr { $x + $half }] $y2]
   set x [expr { $x + [grid_units 2.7] }]
   set name [expr { $name eq "VDD" ? "VSS" : "VDD" }]
