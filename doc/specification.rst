@@ -361,7 +361,15 @@ Power
 The tile has M1 and M2 rails, M5 straps (0.216 um wide) and M6 straps, with its supply pins on
 M6 and M5 pairs over each bank down to the bank's M4 pins. The top has the same rails and
 straps in its strips and channels, at 2.7 um (M5) and 5.4 um (M6) in the strips, M7 straps of
-0.544 um every 10.8 um, and an M8/M9 mesh over the whole die joined to every tile's M6 pins.
+0.544 um every 10.8 um joined to every tile's M6 pins, and an M8/M9 mesh over the whole die.
+
+Each tile's current is taken up where the drop analysis feeds it, at the tile's centre x: a
+VDD strap of M7 stands on that line over the tile's body, with a VSS strap 0.2 um to either
+side, each joined to the tile's nine pin pairs of its net. M8 runs along each tile row at
+5.4 um, with a VSS strap 0.5 um below and a VDD strap 0.5 um above each pin pair, and M9 runs
+across the die at 5.4 um, both 1.6 um wide. M8 and M9 carry no signals. These are drawn on the
+routed top, because a denser M8 and M9 in the floorplan moved the clock tree about 100 ps
+later.
 
 The 3 % static drop is shared 1.5 % to the tile and 1.5 % to the top, because the two drops
 add. Each bank counts 2.0 mW for the analysis on top of its view's own clock energy, and
