@@ -80,6 +80,41 @@ Budgets count from the mean clock arrival at the block's registers. Skew across 
 hierarchy is kept within 120 ps, so the tiles' registers and the top's own see the same
 edge.
 
+Clocks and flat timing
+----------------------
+
+The figures below are from run 14 (flow at ``6112ac2``), timed flat across both levels with
+each level's extracted wires (``make vallenar_gse-flat_timing`` and ``make check-skew``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` insertion to the block's registers
+     - 750.7 ps
+     -
+   * - Skew across the hierarchy (limit 120 ps)
+     - 101.6 ps
+     -
+   * - Worst setup / hold, every path
+     - +13.5 / +4.9 ps
+     - +129.2 / +0.2 ps
+   * - Stall paths, setup / hold
+     - +62.2 / +91.1 ps
+     - +319.8 / +42.6 ps
+   * - Broadcast from the row heads, setup / hold
+     - +95.4 / +82.3 ps
+     - +352.1 / +26.4 ps
+   * - Broadcast from tile to tile, setup / hold
+     - +187.3 / +91.1 ps
+     - +398.7 / +41.2 ps
+
+The sign-off command, which times the tiles by their Liberty views, reads setup 4.9 ps short
+at SS from ``east_tready`` into the stall copy of row 0 (listed open in the README), and hold
+at +1.5 ps.
+
 Stream rules
 ------------
 

@@ -101,6 +101,23 @@ on the routed top, at the start of the timing ECO:
   M9 across the die, both 1.6 um wide at 5.4 um with 1.1 um between straps, with the via
   arrays that the floorplan's grid uses for 1.6 um straps (387 straps, 26,928 via arrays);
 - ``flow/vallenar_gse/tile_feed.tcl`` adds the three centre straps over each tile's body
-  (48 straps, 1,248 via arrays) and routes again the few signal nets on M7 in their way.
+  (48 straps, 1,248 via arrays) and routes again the signal nets on M7 in their way (18).
 
-PENDING
+The first M9 list left the east edge's last VSS strap without vias, which the flow's final
+report stopped on (``PSM-0069``); an M9 strap now stands only where both nets' M8 straps reach
+under it (``6112ac2``, 384 straps, 26,784 via arrays).
+
+Result
+------
+
+Run 14's whole sign-off run (``e75a7c1``, feed points taken again from its M9 straps)::
+
+    drop/VDD: 0.96 % (6.73 mV at u_tile_3_1)
+    drop/VSS: 1.27 % (8.91 mV at the centre of u_tile_3_3)
+
+Both are within the top's 1.5 %, and the row is gone from ``signoff/pending``. (The run's
+``ir`` check itself reads FAIL, only because the row was still in the pending list that the
+run read when it started: ``nothing fails under the pending row vallenar_gse:ir``.) The ECO
+read the routed top at +2.3 ps of setup and +4.6 ps of hold, against run 11's +7.6 and
++6.2 ps. We have not separated what the 18 rerouted nets and the ECO's new input hold
+padding each cost, and the sign-off run's setup misses by 4.9 ps on one path (README, Open).

@@ -66,4 +66,5 @@ rule's layer (``scripts/check_drc_banks.py``; its bad input in ``tests/cases/`` 
 Whole run
 ---------
 
-PENDING
+Run 14's whole run (``e75a7c1``, 12 jobs) cut the 555 windows from 20:55 to 21:09 and ran
+them at about 4.5 a minute; it had not finished the deck at this commit.

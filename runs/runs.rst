@@ -147,3 +147,43 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 8,043
+   * - 013 run 12
+     - ``84841ac``
+     - top
+     - GDS, timing ECO (grid D in the floorplan)
+     - -39.3 (ECO, extracted), -30.0 (flat SS)
+     -
+     - +5.9 (ECO), -1.1 (flat FF)
+     - 0
+     - 0
+     - 13,425 (top's own)
+   * - 013 run 13
+     - ``9be16da``
+     - top
+     - clock tree, stopped (tree as late as run 12's)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 013 run 14
+     - ``6112ac2``
+     - top
+     - GDS, timing ECO with the grid drawn on the routed top, whole sign-off run
+     - -4.9 (sign-off), +2.3 (ECO), +13.5 (flat)
+     - -4.9 (sign-off)
+     - +1.5 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 13,543 (top's own)
+   * - tile rerun
+     - ``9be16da``
+     - tile
+     - whole sign-off run, SIGNOFF PASS (54 min at 6 jobs)
+     - +2.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,043
