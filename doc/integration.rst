@@ -146,12 +146,23 @@ inverted once per flop. ``scan_en`` is static in functional mode and not registe
 Power
 -----
 
-The top's M8/M9 mesh takes the supply. The static-drop budget is 3 %, split 1.5 % for the tile
-and 1.5 % for the top. Each bank counts 2.0 mW for the analysis, which is an estimate.
+The top's M8/M9 mesh takes the supply: M9 straps of 1.6 um every 2.7 um across the die,
+VDD and VSS in turn, and M8 straps of 1.6 um along each tile row, one pair beside each of the
+tile's nine supply pin pairs. Over each tile's centre a VDD strap of M7, with a VSS strap to
+either side, joins the tile's pins where the drop analysis feeds the tile's current. The
+static-drop budget is 3 %, split 1.5 % for the tile and 1.5 % for the top. Each bank counts
+2.0 mW for the analysis, which is an estimate.
 
 The drop analysis assumes that the node chip lands VDD and VSS bumps on the mesh in a 25 um
 checkerboard with 16 um pads, so that each rail's bumps are 50 um apart along a row
 (``make bump_sources`` writes them as feed points for the routed top). The block draws about
-0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each.
-The top's drop at these bumps is still over its share (the README and ``signoff/pending``
-give the figure).
+0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each. At these bumps the
+top's drop is 0.96 % on VDD and 1.27 % on VSS (run 14), and the tile's own 0.68 %.
+
+Open items
+----------
+
+The block is not signed off. The README's "Open" list and ``signoff/pending`` name every open
+item with its figure; the two that touch integration are the top's setup, 4.9 ps short at SS
+from ``east_tready`` into the row 0 stall copy in the sign-off run (run 14), and the DRC
+markers on the banks' M4 supply rails inside the tiles, which the tile's own run clears.
