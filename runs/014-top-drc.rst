@@ -63,6 +63,15 @@ and ``make check-drc-banks`` stands in: it reads the whole run's report and its
 the top's DEF, and fails unless every marker of a failing rule lies on a bank pin of the
 rule's layer (``scripts/check_drc_banks.py``; its bad input in ``tests/cases/`` fails it).
 
+Run 14's new supply shapes
+---------------------------
+
+Run 14 draws M8, M9 and the tile-centre M7 straps on the routed top, with via arrays placed by
+script. The flow's deck on a 21 x 16 um clip of run 14's GDS around the centre of
+``u_tile_0_0`` (three centre straps, their arrays onto the tile's pins and onto four M8
+straps) gave no marker outside the stock list away from the clip's edges: the only ones were
+GCUT.AUX.1, M4.W.3, M4.W.5 and V4.M4.EN.1 on the cut line itself.
+
 Whole run
 ---------
 
