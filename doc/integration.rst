@@ -94,10 +94,10 @@ each level's extracted wires (``make vallenar_gse-flat_timing`` and ``make check
      - FF
    * - ``core_clk`` insertion to the block's registers
      - 750.7 ps
-     -
+     - 470.9 ps
    * - Skew across the hierarchy (limit 120 ps)
      - 101.6 ps
-     -
+     - 71.8 ps
    * - Worst setup / hold, every path
      - +13.5 / +4.9 ps
      - +129.2 / +0.2 ps
