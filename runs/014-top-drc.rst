@@ -75,5 +75,32 @@ GCUT.AUX.1, M4.W.3, M4.W.5 and V4.M4.EN.1 on the cut line itself.
 Whole run
 ---------
 
-Run 14's whole run (``e75a7c1``, 12 jobs) cut the 555 windows from 20:55 to 21:09 and ran
-them at about 4.5 a minute; it had not finished the deck at this commit.
+Run 14's whole run (``e75a7c1``, 12 jobs) cut the 555 windows from 20:55 to 21:09 and
+finished the deck at 22:31, 6,987 s after the run started::
+
+    OPEN  drc          3 of 4 items passed, 6987 s
+            fail rule/M4.W.3: 3080 of 'M4 vertical width may not be an even integer multiple
+            of its minimum width' at (110.23, 210.86) ...
+            note: 752406 markers lie in 14 rules that stock blocks break too, and are not judged
+
+M4.W.3 is the only rule beyond the stock list, and ``make check-drc-banks`` on that run puts
+every one of its 3,080 markers on a bank pin::
+
+    drc_banks: 1 failing rules (M4.W.3), 3080 markers, 7968 bank pin shapes in 16 tiles
+    PASS drc_banks: every marker of the failing rules lies on a bank pin on its layer
+
+.. list-table:: Rules beyond the stock list, counted as the command counts them
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - M4.W.3
+     - Other rules
+   * - Run 11 (partial)
+     - 311 of 555
+     - 283
+     - none
+   * - Run 14
+     - 555 of 555
+     - 3,080
+     - none

@@ -48,9 +48,9 @@ Stage times
      - 53 min 49 s
      - 19:04 to 19:58, SIGNOFF PASS
    * - Top's whole sign-off run, 12 jobs
-     - checks other than drc in 43 min (2,590 s for the last, ir); the DRC windows cut in 14 min
-       and run at about 4.5 a minute
-     - run 14, from 20:35
+     - 116 min 39 s: every check but drc within 43 min, the DRC deck 6,987 s (windows cut in
+       14 min)
+     - run 14, 20:35 to 22:31
 
 A whole ``make -j2 signoff`` therefore needs the tile's flow (6 min), the longer of the tile's
 whole run and the top's flow (about 55 min), and the top's whole run, which the DRC deck's

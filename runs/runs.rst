@@ -170,7 +170,8 @@ Records of the runs that decided something are beside this file.
    * - 013 run 14
      - ``6112ac2``
      - top
-     - GDS, timing ECO with the grid drawn on the routed top, whole sign-off run
+     - GDS, timing ECO with the grid drawn on the routed top, whole sign-off run (FAIL on
+       slack and a stale ir row, drc open on M4.W.3 alone)
      - -4.9 (sign-off), +2.3 (ECO), +13.5 (flat)
      - -4.9 (sign-off)
      - +1.5 (sign-off), +0.2 (flat FF)
