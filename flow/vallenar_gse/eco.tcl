@@ -76,11 +76,16 @@ if { [llength $::eco_hold_buffers] > 0 } {
 repair_timing_helper -setup
 
 # USEFUL SKEW
-# A register whose input still misses setup gets its clock delayed by a buffer at its clock pin,
-# one at a time, while the paths that it launches keep the margin too. The hold that its input
-# paths lose is repaired next.
+# A register whose input is still within 16 ps of missing setup gets its clock delayed
+# by a buffer at its clock pin, one at a time, while the paths that it launches keep the margin
+# too. The sign-off run read run 14's east port paths 7 ps worse than this round's extraction
+# (-4.9 ps against +2.3 ps into u_stall_ctrl.stall_row[0]), so the round skews to a margin, not
+# to zero; at 8 ps that register did not qualify by this round's reading (run 15). The hold
+# that the inputs lose is repaired next.
 set ::eco_skewed 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+set skew_margin 16
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                    -slack_max $skew_margin] {
   set endpoint [$path_end pin]
   set cell [get_cells -of_objects $endpoint]
   if { ![string match SDF* [get_property $cell ref_name]] } {
@@ -91,7 +96,8 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
   for {set step 0} {$step < 2} {incr step} {
     set input_slack [get_property $endpoint slack_max]
     set output_slack [get_property $output_pin slack_max]
-    if { $input_slack >= 0 || $output_slack < $::env(ECO_SETUP_MARGIN) + 2 * abs($input_slack) } {
+    if { $input_slack >= $skew_margin
+         || $output_slack < $::env(ECO_SETUP_MARGIN) + 2 * ($skew_margin - $input_slack) } {
       break
     }
     set name eco_clock_delay_${::eco_skewed}
