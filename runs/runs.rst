@@ -188,3 +188,13 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 8,043
+   * - 017 run 15
+     - ``59aa3b8``
+     - top
+     - route stage again with useful skew to 16 ps, sign-off slack check
+     - +10.4 (sign-off), +14.9 (ECO)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     -
