@@ -42,6 +42,6 @@ global routes were kept) and were judged by the sign-off command's slack check a
 At 8 ps, ``u_stall_ctrl.stall_row[0]`` did not qualify by the ECO's own reading and kept its
 clock. At 16 ps it and 20 other registers got a delay buffer each, and the slack check passed
 all 36 items in both modes and at SS, TT and FF. The flow takes 16 ps (``59aa3b8``). No whole
-run, flat timing, skew check or scan flush has been made on run 15 yet; the 21 buffers move
-the clocks of their registers by 15 to 30 ps, so the skew across the hierarchy (101.6 ps at SS
-on run 14) needs its check again.
+run, skew check or scan flush has been made on run 15 yet; each of the 21 registers now takes
+its clock one or two buffer delays later, so the skew across the hierarchy (101.6 ps at SS on
+run 14) needs its check again.
