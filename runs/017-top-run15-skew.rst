@@ -41,10 +41,10 @@ global routes were kept) and were judged by the sign-off command's slack check a
 
 At 8 ps, ``u_stall_ctrl.stall_row[0]`` did not qualify by the ECO's own reading and kept its
 clock. At 16 ps it and 20 other registers got a delay buffer each, and the slack check passed
-all 36 items in both modes and at SS, TT and FF. The flow takes 16 ps (``59aa3b8``). No whole
-run, skew check at FF or scan flush has been made on run 15 yet; the skew check at SS reads
-101.4 ps (run 14: 101.6 ps). Flat timing on run 15 reads SS setup
-+13.5 ps and hold +4.9 ps, FF setup +137.1 ps and hold +0.2 ps, stall paths +61.8 / +105.8 ps
-at SS and +319.7 / +43.0 ps at FF; each of the 21 registers now takes
-its clock one or two buffer delays later, so the skew across the hierarchy (101.6 ps at SS on
-run 14) needs its check again.
+all 36 items in both modes and at SS, TT and FF. The flow takes 16 ps (``59aa3b8``).
+
+On run 15, flat timing reads SS setup +13.5 ps and hold +4.9 ps, FF setup +137.1 ps and hold
++0.2 ps, and the stall paths +61.8 / +105.8 ps at SS and +319.7 / +43.0 ps at FF. The 21
+registers take their clocks one or two buffer delays later, and the skew check at SS reads
+101.4 ps (run 14: 101.6 ps). No whole run, skew check at FF or scan flush has been made on
+run 15 yet.
