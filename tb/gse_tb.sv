@@ -135,6 +135,15 @@ module gse_tb;
   int checked = 0;
   int unexpected = 0;
   int late_cases = 0;
+  int run_cycles = 0;                      // cycles out of core reset
+  int frozen_cycles = 0;                   // of those, cycles with the stall registered
+  int busy_cycles = 0;                     // cycles out of reset with an atom record outstanding
+  int busy_frozen_cycles = 0;              // of those, frozen
+  int latency_min = 0;                     // measured latency of the checked records, unfrozen cycles
+  int latency_max = 0;
+  int wall_latency_min = 0;                // the same in clock cycles, frozen ones included
+  int wall_latency_max = 0;
+  int latency_records = 0;
   int pairs_inside = 0;
   int saturated_high = 0;
   int saturated_low = 0;
@@ -269,6 +278,18 @@ module gse_tb;
     if (!stall) begin
       active++;
     end
+    if (core_rst_n && prev_rst_n) begin
+      run_cycles++;
+      if (stall) begin
+        frozen_cycles++;
+      end
+      if (expect_queue.size() > 0) begin
+        busy_cycles++;
+        if (stall) begin
+          busy_frozen_cycles++;
+        end
+      end
+    end
 
     // west_tready follows the stall one cycle later
     if (prev_stall && core_rst_n && prev_rst_n && west_tready === 1'b1) begin
@@ -375,6 +396,17 @@ module gse_tb;
                            expect_queue[0].force_value, east_tdata));
           end else begin
             checked++;
+          end
+          begin
+            int latency;
+            int wall_latency;
+            latency = active - expect_queue[0].accept_active;
+            wall_latency = cycle - expect_queue[0].accept_cycle;
+            if (latency_records == 0 || latency < latency_min) latency_min = latency;
+            if (latency_records == 0 || latency > latency_max) latency_max = latency;
+            if (latency_records == 0 || wall_latency < wall_latency_min) wall_latency_min = wall_latency;
+            if (latency_records == 0 || wall_latency > wall_latency_max) wall_latency_max = wall_latency;
+            latency_records++;
           end
           if (active - expect_queue[0].accept_active != LATENCY) begin
             fail($sformatf("force record %0d: latency %0d, expected %0d (accepted in cycle %0d)",
@@ -1077,6 +1109,10 @@ module gse_tb;
              test_name, seed, atoms_accepted, loads_accepted, discarded, checked);
     $display("run %s: %0d pairs inside the cut-off, %0d second beats in a first frozen cycle, %0d saturated fields (%0d high, %0d low)",
              test_name, pairs_inside, late_cases, saturated_high + saturated_low, saturated_high, saturated_low);
+    $display("run %s: latency %0d to %0d unfrozen cycles (%0d to %0d clock cycles) over %0d records; %0d of %0d cycles out of reset frozen (%0.1f %%), %0d of the %0d with an atom record outstanding (%0.1f %%)",
+             test_name, latency_min, latency_max, wall_latency_min, wall_latency_max, latency_records,
+             frozen_cycles, run_cycles, run_cycles > 0 ? 100.0 * frozen_cycles / run_cycles : 0.0,
+             busy_frozen_cycles, busy_cycles, busy_cycles > 0 ? 100.0 * busy_frozen_cycles / busy_cycles : 0.0);
     $display("run %s: lone tile took %0d atom records and %0d loads, changed sum_out %0d times, %0d freezes, %0d resets",
              test_name, lone_atoms, lone_loads, lone_sum_updates, lone_freezes, lone_resets);
     if (checked == 0) begin
