@@ -154,9 +154,16 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # FINISH
+# The stream writer stamps the GDS with the time of writing; the dates are fixed so that a
+# rebuild of the same layout gives the same file, whose hash the top's sign-off run and the
+# hand-off manifest read.
+GDS_FIXED_DATES_SCRIPT = $(PROJECT_DIR)/scripts/gds_fixed_dates.py
+GDS_FIXED_DATES = python3 $(GDS_FIXED_DATES_SCRIPT)
+
 final: route
-	$(call stage,final,$(call stage_hooks,FINAL) $(TOOLS_DIR)/picture.tcl $(FLOW_FILES),$(STAMPS)/route.hash,$(LEVEL_BUILD)/final/$(LEVEL).gds,\
+	$(call stage,final,$(call stage_hooks,FINAL) $(TOOLS_DIR)/picture.tcl $(GDS_FIXED_DATES_SCRIPT) $(FLOW_FILES),$(STAMPS)/route.hash,$(LEVEL_BUILD)/final/$(LEVEL).gds,\
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  $(GDS_FIXED_DATES) $(RESULTS)/6_final.gds && \
 	  mkdir -p $(LEVEL_BUILD)/final && \
 	  cp $(RESULTS)/6_final.def $(LEVEL_BUILD)/final/$(LEVEL).def && \
 	  cp $(RESULTS)/6_final.v $(LEVEL_BUILD)/final/$(LEVEL).v && \
