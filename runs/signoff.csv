@@ -21,11 +21,11 @@ vallenar_gse,core_area_um2,268599
 vallenar_gse,die_area_um2,270905
 vallenar_gse,excepted_endpoints,3008
 vallenar_gse,exceptions,12
-vallenar_gse,hold_slack_ns,0.001491
+vallenar_gse,hold_slack_ns,0.001489
 vallenar_gse,max_delays_ns,1.18
 vallenar_gse,period_ns,0.74
 vallenar_gse,power_mw,807.12
-vallenar_gse,setup_slack_ns,-0.004933
+vallenar_gse,setup_slack_ns,0.010359
 vallenar_gse,synth_cells,70794
 vallenar_gse,timed_endpoints,69220
 vallenar_gse,wire_length_um,770822
