@@ -101,19 +101,23 @@ include tools/handoff.mk
 # level, and the project's own checks. Under make -j2 the tile's run goes beside the top's flow,
 # which needs only the tile's views. The top's run comes after the tile's, whose verdict on the
 # tile's GDS its DRC and LVS read. A whole run takes the machine's cores, most of them for the
-# top's DRC windows.
-SIGNOFF_WHOLE_JOBS ?= $(shell nproc)
+# top's DRC windows. The tile's run shares the machine with the top's flow (8 threads), so it
+# takes the cores left over; the top's run comes alone and takes all but three of them, which
+# leaves memory for its largest checks (48 GB held it at 12 jobs).
+NPROC := $(shell nproc)
+SIGNOFF_TILE_JOBS ?= $(shell n=$(NPROC); echo $$(( n > 9 ? n - 8 : 1 )))
+SIGNOFF_TOP_JOBS ?= $(shell n=$(NPROC); echo $$(( n > 4 ? n - 3 : 1 )))
 
 .PHONY: signoff-gse_tile signoff-vallenar_gse
 
 signoff-gse_tile: gse_tile-views
 	@date +'%T sign-off run of gse_tile starts'
-	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff/gse_tile
+	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/gse_tile
 	@date +'%T sign-off run of gse_tile ends'
 
 signoff-vallenar_gse: signoff-gse_tile vallenar_gse-views
 	@date +'%T sign-off run of vallenar_gse starts'
-	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff/vallenar_gse
+	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/vallenar_gse
 	@date +'%T sign-off run of vallenar_gse ends'
 
 signoff: signoff-vallenar_gse
