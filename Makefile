@@ -123,3 +123,21 @@ signoff-vallenar_gse: signoff-gse_tile vallenar_gse-views
 signoff: signoff-vallenar_gse
 	$(MAKE) handoff equiv checks vallenar_gse-flat_timing
 	@date +'%T own checks end'
+
+# RELEASE
+# The sign-off command's release bars at each level, in folders of their own beside the whole
+# runs', on the layouts that make signoff built: nothing may be open, not even a listed row.
+# The top's run finds the tile's verdict under build/signoff by the tile's GDS.
+.PHONY: release release-gse_tile release-vallenar_gse
+
+release-gse_tile: gse_tile-views
+	@date +'%T release run of gse_tile starts'
+	$(SIGNOFF) run signoff/gse_tile.toml --release -j $(SIGNOFF_TILE_JOBS) --out build/signoff/release/gse_tile
+	@date +'%T release run of gse_tile ends'
+
+release-vallenar_gse: vallenar_gse-views
+	@date +'%T release run of vallenar_gse starts'
+	$(SIGNOFF) run signoff/vallenar_gse.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/release/vallenar_gse
+	@date +'%T release run of vallenar_gse ends'
+
+release: release-gse_tile release-vallenar_gse
