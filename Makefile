@@ -105,6 +105,10 @@ include tools/handoff.mk
 # takes the cores left over; the top's run comes alone and takes all but three of them, which
 # leaves memory for its largest checks (48 GB held it at 12 jobs).
 NPROC := $(shell nproc)
+# These job counts are no flow setting: keep them out of the sub-makes' command-line
+# variables, which every stage hashes, so that a count given on the command line rebuilds
+# nothing.
+MAKEOVERRIDES := $(filter-out SIGNOFF_%,$(MAKEOVERRIDES))
 SIGNOFF_TILE_JOBS ?= $(shell n=$(NPROC); echo $$(( n > 9 ? n - 8 : 1 )))
 SIGNOFF_TOP_JOBS ?= $(shell n=$(NPROC); echo $$(( n > 4 ? n - 3 : 1 )))
 
