@@ -304,7 +304,10 @@ port, has its own branch with 0.58 ns.
 The row copies sample ``east_tready`` about 300 um from its pin with 370 ps of the cycle gone,
 so they are clocked 35 ps after the mean of the top's registers as a stated useful skew. The
 late clock moves slack from the copies' outputs, which reach the tiles' ``stall`` pins with
-room to spare, to their input.
+room to spare, to their input. The routed-top repair may add up to two more buffer delays
+there. The copies are therefore the only registers on port paths whose clocks stand apart
+from the others by more than 5 % of the period: the sign-off configuration lists them as
+offsets, and the repair keeps every other register on a port path within 30 ps of their mean.
 
 Floorplan
 ---------
@@ -353,7 +356,9 @@ north and south are 6.6 and 6.4 um.
   there.
 - The last timing repair works on the routed and extracted top, before the fill cells. It
   also adds one buffer stage before each tile's clock pin, which keeps the skew across the
-  hierarchy within 120 ps.
+  hierarchy within 120 ps. Its useful skew delays a register's clock by at most two buffer
+  steps, and a register on a port path only while its clock stays within 30 ps of the mean
+  over those registers.
 
 Power
 -----

@@ -44,6 +44,16 @@ output_ns = [0.0, 0.370]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# CLOCK OFFSETS
+# east_tready's budget leaves 370 ps of the cycle, and the row stall copies that it feeds stand
+# in the row channels, about 360 um of wire from its pin. Their clocks follow the mean of the
+# top's registers by 35 ps from the tree (STALL_CLOCK_LATE), and by up to two more buffers from
+# the routed-top ECO where their inputs stay within its margin; the slack moves to their own paths
+# into the tiles' stall pins, which flat timing reports.
+[[timing.offset]]
+name = ["u_stall_ctrl.stall_row*"]
+reason = "the four row stall copies are clocked after the other port registers on purpose, to give east_tready's path across the die the time that its budget leaves; their paths to the tiles' stall pins take the difference and are timed flat"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -82,7 +82,60 @@ repair_timing_helper -setup
 # (-4.9 ps against +2.3 ps into u_stall_ctrl.stall_row[0]), so the round skews to a margin, not
 # to zero; at 8 ps that register did not qualify by this round's reading (run 15). The hold
 # that the inputs lose is repaired next.
+#
+# A register on a port path keeps its clock within 30 ps after the mean of those of its clock:
+# sign-off allows 5 % of the period (37 ps), and run 15 skewed east_tdata[100] to 43 ps over the
+# mean with two steps. The bound leaves 7 ps for the sign-off run's own extraction. A step that
+# crosses it is taken back. The row stall copies are clocked late on purpose for east_tready's
+# budget (cts_post.tcl) and are listed as offsets in the sign-off configuration, so the bound
+# leaves them out.
+set port_skew_bound 30
+set port_skew_offsets {u_stall_ctrl.stall_row*}
+# The flow's SDC leaves scan_en free (its case analysis is the sign-off modes'), so it is left
+# out here, or every flop's scan enable would make it a port register.
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni {core_clk ring_clk scan_en} } {
+    lappend data_inputs $port
+  }
+}
+array unset port_register
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if { ![get_property $pin is_port] } {
+    set cell [get_cells -of_objects $pin]
+    set port_register([get_full_name $cell]) $cell
+  }
+}
+array unset ::eco_ring_clock_pin
+foreach pin [get_fanout -from [get_ports ring_clk] -endpoints_only -flat] {
+  set ::eco_ring_clock_pin([get_full_name $pin]) 1
+}
+array unset ::eco_port_clock_pin
+set core_arrivals {}
+foreach {name cell} [array get port_register] {
+  foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+    if { ![info exists ::eco_ring_clock_pin([get_full_name $clock_pin])] } {
+      lappend core_arrivals [get_property $clock_pin arrival_max_rise]
+      set offset 0
+      foreach pattern $port_skew_offsets {
+        if { [string match $pattern $name] } {
+          set offset 1
+        }
+      }
+      if { !$offset } {
+        set ::eco_port_clock_pin([get_full_name $clock_pin]) 1
+      }
+    }
+  }
+}
+set port_clock_bound [expr { [tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals] \
+                             + $port_skew_bound }]
+puts [format "eco: %d core_clk port registers, %d of them held below %.1f ps" \
+  [llength $core_arrivals] [array size ::eco_port_clock_pin] $port_clock_bound]
+
 set ::eco_skewed 0
+set ::eco_skew_refused 0
 set skew_margin 16
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                     -slack_max $skew_margin] {
@@ -101,11 +154,18 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
       break
     }
     set name eco_clock_delay_${::eco_skewed}
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name $name -net_name $name
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name $name \
+                  -net_name $name]
+    if { [info exists ::eco_port_clock_pin([get_full_name $clock_pin])]
+         && [get_property $clock_pin arrival_max_rise] > $port_clock_bound } {
+      remove_buffers [get_full_name $buffer]
+      incr ::eco_skew_refused
+      break
+    }
     incr ::eco_skewed
   }
 }
-puts "eco: $::eco_skewed clock delay buffers for useful skew"
+puts "eco: $::eco_skewed clock delay buffers for useful skew, $::eco_skew_refused taken back at the port skew bound"
 
 # INPUT HOLD FOR FLAT TIMING
 # Flat timing counts the port budgets from the mean arrival over the tiles' registers too, which
