@@ -63,5 +63,7 @@ Rebuilt in the run 14 checkout, the tile's final DEF and netlist were byte for b
 the tile's whole run judged, and its GDS differed only in the time stamps that the GDS writer
 puts into every library and cell record. The top's run finds the tile's verdict by the hash of
 the tile's GDS file, so a rebuilt tile GDS needs the tile's whole run again; in the run 14
-checkout we used the judged file instead, which differs only in those stamps. The flow should
-write the GDS without time stamps; that is open.
+checkout we used the judged file instead, which differs only in those stamps. The flow now
+sets every library and cell date of the merged GDS to 2000-01-01 before copying it
+(``scripts/gds_fixed_dates.py``, ``9e7fce6``), and a rebuilt tile GDS is the judged file byte
+for byte. ``runs/018`` has the first full ``make signoff`` from a clean checkout.
