@@ -78,13 +78,20 @@ Timing at the ports
 
 Budgets count from the mean clock arrival at the block's registers. Skew across the
 hierarchy is kept within 120 ps, so the tiles' registers and the top's own see the same
-edge.
+edge. Every register on a port path is clocked within 5 % of the period (37 ps) of the mean
+over those registers, except the four row stall copies that sample ``east_tready``: they are
+clocked up to about 46 ps after that mean on purpose, so that ``east_tready`` has time to cross
+the die (the specification's "late stall copies"). The hand-off SDC's ``east_tready`` budget,
+its minimum input delay included, holds for them as for every other register: their later
+clock is met inside the block, and the sign-off run checks the hold that it costs at SS, TT and
+FF against that minimum.
 
 Clocks and flat timing
 ----------------------
 
-The figures below are from run 14 (flow at ``6112ac2``), timed flat across both levels with
-each level's extracted wires (``make vallenar_gse-flat_timing`` and ``make check-skew``).
+The figures below are from run 16 (the flow of ``8b22c50``, built by ``make signoff`` from a
+clean checkout at ``a6dbc30``), timed flat across both levels with each level's extracted
+wires (``make vallenar_gse-flat_timing`` and ``make check-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +100,34 @@ each level's extracted wires (``make vallenar_gse-flat_timing`` and ``make check
      - SS
      - FF
    * - ``core_clk`` insertion to the block's registers
-     - 750.7 ps
+     - 750.6 ps
      - 470.9 ps
    * - Skew across the hierarchy (limit 120 ps)
-     - 101.6 ps
+     - 101.5 ps
      - 71.8 ps
    * - Worst setup / hold, every path
      - +13.5 / +4.9 ps
-     - +129.2 / +0.2 ps
+     - +129.9 / +0.2 ps
    * - Stall paths, setup / hold
-     - +62.2 / +91.1 ps
-     - +319.8 / +42.6 ps
+     - +61.8 / +105.8 ps
+     - +319.7 / +43.0 ps
    * - Broadcast from the row heads, setup / hold
      - +95.4 / +82.3 ps
      - +352.1 / +26.4 ps
    * - Broadcast from tile to tile, setup / hold
-     - +187.3 / +91.1 ps
-     - +398.7 / +41.2 ps
+     - +186.9 / +91.9 ps
+     - +398.5 / +41.3 ps
 
-The sign-off command, which times the tiles by their Liberty views, reads setup 4.9 ps short
-at SS from ``east_tready`` into the stall copy of row 0 (listed open in the README), and hold
-at +1.5 ps.
+The sign-off command, which times the tiles by their Liberty views, reads setup at +9.55 ps
+(SS) and hold at +1.51 ps (FF) in every mode; its thinnest hold is inside the east merge
+(``u_east_merge.product`` into ``part``), and flat timing's (+0.2 ps at FF) inside tile
+``u_tile_2_0`` (weight forwarder into the load chain). The ``east_tdata`` outputs' hold at FF
+is thin too: a session of the hand-off check with the project's SDC and the flow's SPEF reads
+it at -4.0 ps (``east_tdata[90]``), because ``at_mean_arrival`` picks a later reference
+register there (458.0 ps, against the sign-off run's mean arrival of 437.3 ps at FF); the
+sign-off run, with its own extraction and reference, passes it, and the written hand-off SDC
+reads +4.6 ps. A receiver should take the SDC's minimum output delay on ``east_tdata`` as a
+bound with only a few picoseconds to spare at FF.
 
 Stream rules
 ------------
@@ -157,12 +171,13 @@ The drop analysis assumes that the node chip lands VDD and VSS bumps on the mesh
 checkerboard with 16 um pads, so that each rail's bumps are 50 um apart along a row
 (``make bump_sources`` writes them as feed points for the routed top). The block draws about
 0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each. At these bumps the
-top's drop is 0.96 % on VDD and 1.27 % on VSS (run 14), and the tile's own 0.68 %.
+top's drop is 0.96 % on VDD and 1.27 % on VSS (run 16, and run 14 before it), and the
+tile's own 0.68 %.
 
 Open items
 ----------
 
 The block is not signed off. The README's "Open" list and ``signoff/pending`` name every open
-item with its figure; the two that touch integration are the top's setup, 4.9 ps short at SS
-from ``east_tready`` into the row 0 stall copy in the sign-off run (run 14), and the DRC
-markers on the banks' M4 supply rails inside the tiles, which the tile's own run clears.
+item with its figure. The one that touches integration is the DRC rule M4.W.3 at the top:
+2,992 markers in run 16's whole run, all on the via arrays on the banks' M4 supply rails
+inside the tiles, which the tile's own run clears and the top's counts.

@@ -198,3 +198,35 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      -
+   * - 018 first clean run
+     - ``11f8044``
+     - both
+     - ``make -j2 signoff`` from a clean checkout: tile SIGNOFF PASS; top SIGNOFF FAIL on clocks
+       (port skew, 42.9 ps against 37) and routing (a session stopped for memory), drc open on
+       M4.W.3 alone
+     - +10.4 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - 13,318 (top's own)
+   * - 018 run 16
+     - ``8b22c50``
+     - top
+     - route stage again with the port-skew bound, sign-off ``--only clocks,slack``: both pass
+     - +9.55 (sign-off), +14.9 (ECO)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     -
+   * - 018 tile release
+     - ``41f48f0``
+     - tile
+     - ``signoff run --release`` on the first clean run's tile: SIGNOFF PASS (28 min at 8 jobs)
+     - +2.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,043
