@@ -271,4 +271,13 @@ Release runs
   builds for memory and ended in SIGNOFF FAIL (gatesim, power, ir, record); it was made again
   alone.
 - ``vallenar_gse``: ``make release-vallenar_gse`` in the second clean checkout, 12 jobs,
-  started at 06:09:31 beside make's last step: still running when this record was written.
+  from 06:09:48 to about 07:18:35 (69 min; make's last step went on beside it until 06:54)::
+
+      FAIL  drc          3 of 4 items passed, 4121 s
+              fail rule/M4.W.3: 2992 of 'M4 vertical width may not be an even integer
+              multiple of its minimum width' ... [open: tool: ...]
+      SIGNOFF FAIL vallenar_gse (not signed off): 29 passed; failed: drc; not applicable:
+        frozen, antenna, rebuilt, faults
+
+  The release bars take the same figures as the whole run (setup +9.55 ps, hold +1.51 ps,
+  807 mW) and fail only on the listed DRC row, which a release run may not leave open.

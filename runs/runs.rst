@@ -230,3 +230,14 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 8,043
+   * - 018 run 16, second clean run
+     - ``a6dbc30``
+     - both
+     - ``make -j2 signoff`` from a clean checkout: tile SIGNOFF PASS; top SIGNOFF OPEN on the
+       DRC 'tool:' row alone; every own check passes. Top release run: SIGNOFF FAIL on that row
+     - +9.55 (sign-off), +13.5 (flat)
+     - 0
+     - +1.51 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 13,317 (top's own)
