@@ -52,7 +52,8 @@ that the run records (setup +10.359 ps, hold +1.489 ps). Its two failures:
   (``runs/017``). It gave ``east_tdata[100]`` two (46 ps) and the row stall copies one or two
   on top of the 35 ps that the tree gives them. Only the slack check had been run on run 15.
 
-``drc`` stayed open on M4.W.3 alone (2,992 markers, all where run 14 had them), so version 1.6d
+``drc`` stayed open on M4.W.3 alone (2,992 markers in the deck's 555 sampled windows; run 14's
+run counted 3,080 in its own), so version 1.6d
 of the command still counts the via arrays on the banks' pins at the top, and the 'tool:' row
 stands. Everything else passed: lock, size, placement, structure, design, bench, crossings,
 coverage, grid, equiv, electrical, macros, parasitics, slack, corners, rtl, gatesim, power,
@@ -66,7 +67,9 @@ Two faults of the procedure, both fixed
   synthesis on started again. The run was stopped within a minute. Synthesis is deterministic
   (a fresh synthesis in a scratch folder gave the same netlist byte for byte), the stamps were
   recomputed with the stages' own hash commands and checked against the untouched route
-  stamp, and no file that the tile's whole run read had changed. The Makefile now keeps the
+  stamp, and no file that the tile's whole run read had changed in content (the netlist, floorplan
+and placement were written again with the same bytes; the route, final and view files were not
+touched). The Makefile now keeps the
   sign-off job counts out of the variables that reach the stages (``41f48f0``).
 - That release run, beside the top's whole run, took the memory that the top's router session
   needed (above), and three of its own gate-level builds were stopped as well. A whole or
@@ -126,7 +129,7 @@ the worst path of run 15 there.
      - 42.9 ps, 2 of 371 over: FAIL
    * - 16
      - 19
-     - 1 (``east_tdata[100]``'s second)
+     - 1 (``east_tdata[100]``'s second; its DEF shows one buffer)
      - +14.9 / +4.6 ps
      - +9.55 / +1.51 ps
      - PASS, 16 of 16; 4 listed registers not held to the mean
