@@ -67,9 +67,9 @@ Two faults of the procedure, both fixed
   synthesis on started again. The run was stopped within a minute. Synthesis is deterministic
   (a fresh synthesis in a scratch folder gave the same netlist byte for byte), the stamps were
   recomputed with the stages' own hash commands and checked against the untouched route
-  stamp, and no file that the tile's whole run read had changed in content (the netlist, floorplan
-and placement were written again with the same bytes; the route, final and view files were not
-touched). The Makefile now keeps the
+  stamp. The synthesized netlist was written again with the same bytes (compared); the floorplan,
+placement and tree databases were written again by the same steps and not compared, and no
+later stage's files, the ones that the tile's run reads, were touched. The Makefile now keeps the
   sign-off job counts out of the variables that reach the stages (``41f48f0``).
 - That release run, beside the top's whole run, took the memory that the top's router session
   needed (above), and three of its own gate-level builds were stopped as well. A whole or
