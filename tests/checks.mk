@@ -17,9 +17,9 @@ CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,fin
 CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
-  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-drc-banks check-freeze
+  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-bank-clip check-freeze
 
-checks: check-floorplan check-vt check-reset check-freeze check-scan check-skew check-drc-banks
+checks: check-floorplan check-vt check-reset check-freeze check-scan check-skew check-bank-clip
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -171,17 +171,19 @@ FLOORPLAN_TILE_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.p
 FLOORPLAN_TOP_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --level vallenar_gse \
   --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF)
 
-# RULE MARKERS ON THE BANKS' PINS
-# The sign-off deck exempts the markers on a black-box macro's pins only where the macro is placed at
-# the level that it judges. At the top the banks sit inside the tiles, so this holds every marker of
-# the rules that the top's whole run fails to the banks' pins on the rule's layer.
-DRC_BANKS_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_drc_banks.py \
-  --top-def $(CHECKS_ROOT)/build/vallenar_gse/final/vallenar_gse.def --tile-def $(CHECKS_ROOT)/build/gse_tile/final/gse_tile.def \
-  --tile-lef $(CHECK_TILE_LEF) --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+# BANK LANDINGS AS THE TOP SEES THEM
+# The tile's own GDS holds no bank cell, so at the top the M4 landings of the banks' supply vias
+# stand alone. The flow's deck on a clip of the tile's GDS around each bank must find no M4.W.3
+# marker away from the clip's edge (the landings' vertical extent an even multiple of 24 nm).
+BANK_CLIP_CHECK = $(CHECKS_PYTHON_KLAYOUT) $(CHECKS_ROOT)/scripts/drc_clip.py \
+  --gds $(CHECKS_ROOT)/build/gse_tile/final/gse_tile.gds --def $(CHECKS_ROOT)/build/gse_tile/final/gse_tile.def \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+  --forbid M4.W.3
+CHECKS_PYTHON_KLAYOUT ?= $(firstword $(PYTHON_EXE) $(wildcard /opt/eda/bin/python) python3)
+BANKS := u_bank_control.u_grid_bank.u_bank.u_macro u_bank_control.u_atom_bank.u_bank.u_macro
 
-check-drc-banks:
-	$(DRC_BANKS_CHECK) --report $(CHECKS_ROOT)/build/signoff/vallenar_gse/report.json \
-	  --violations $(CHECKS_ROOT)/build/signoff/vallenar_gse/drc/violations.txt
+check-bank-clip:
+	$(foreach bank,$(BANKS),$(BANK_CLIP_CHECK) --instance $(bank) --out $(CHECKS_BUILD)/bank_clip/$(bank) &&) true
 
 check-negative:
 	$(call expect_failure,bad_pin_side,^FAIL pin_sides,1,$(FLOORPLAN_TILE_CHECK) --edits $(CHECKS_CASES)/bad_pin_side.defedit)
@@ -196,8 +198,8 @@ check-negative:
 	$(call expect_failure,bad_skew,^FAIL check_skew: core_clk skew,1,SKEW_LEVEL=gse_tile SKEW_CORNER=SS \
 	  SKEW_OUT=$(CHECKS_BUILD)/negative/bad_skew SKEW_EXTRA_TCL=$(CHECKS_CASES)/bad_skew.tcl \
 	  $(SKEW_TOOL) -no_init -exit $(CHECKS_ROOT)/scripts/check_skew.tcl)
-	$(call expect_failure,bad_drc_marker,^FAIL drc_banks,1,$(DRC_BANKS_CHECK) --report $(CHECKS_CASES)/bad_drc_report.json \
-	  --violations $(CHECKS_CASES)/bad_drc_violations.txt)
+	$(call expect_failure,bad_bank_landing,^FAIL drc_clip,1,$(BANK_CLIP_CHECK) --instance $(firstword $(BANKS)) \
+	  --out $(CHECKS_BUILD)/negative/bad_bank_landing --edits $(CHECKS_CASES)/bad_bank_landing.clipedit)
 	$(call expect_failure,bad_freeze_atom_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-atom_gate)
 	$(call expect_failure,bad_freeze_load_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-load_gate)
 	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)

@@ -38,6 +38,8 @@ export CORE_AREA = 0.756 0.54 145.368 93.96
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# The banks' supply vias get landings that meet the deck without the bank.
+export POST_PDN_TCL = $(LEVEL_DIR)/bank_vias.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -77,7 +79,7 @@ export SKIP_REPORT_METRICS = 0
 
 # HOOKS OF EACH STAGE
 # A stage is run again when one of its own hooks changes.
-export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl scan_swap.tcl) $(PROJECT_DIR)/tools/keep_logic.tcl
+export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl bank_vias.tcl scan_swap.tcl) $(PROJECT_DIR)/tools/keep_logic.tcl
 export PLACE_HOOKS = $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/place_repair.tcl
 export CTS_HOOKS = $(addprefix $(LEVEL_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl check_ports.tcl) \
   $(PROJECT_DIR)/tools/hold_repair.tcl
