@@ -1,11 +1,19 @@
 # BANK SUPPLY LANDINGS
-# Run after the power grid is built. The banks' supply rails are M4 shapes
+# Run on the routed tile, before its final database, DEF and GDS are written (the final
+# stage's first hook). The banks' supply rails are M4 shapes
 # 96 nm high, and the grid generator joins the M5 straps to them with vias
 # whose M4 landing is the rail's full height: 216 x 96 nm, two rows of cuts.
 # Inside the tile the landing merges with the bank's pin; at the top, where
 # the tile's layout holds no bank, it stands alone, and an M4 shape whose
 # vertical extent is an even multiple of the layer's 24 nm minimum width
 # breaks the M4.W.3 rule of the flow's deck.
+#
+# The same replacement run right after the grid generator, in the floorplan,
+# gave a different placement and clock tree (98 more clock buffers, 293 more
+# hold buffers, cell area +1.0 %, power +2.0 %), though no signal reaches these
+# landings: the bank blocks M4 to the router. Here the routed tile stays the
+# one that was signed, and only the landings change. The new landing lies
+# inside the old one, so no spacing to any other shape gets smaller.
 #
 # Each such via is replaced by one of the block's own: one row of cuts
 # (216 x 24 nm) in a landing three widths high (72 nm), drawn inside the rail

@@ -38,8 +38,6 @@ export CORE_AREA = 0.756 0.54 145.368 93.96
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-# The banks' supply vias get landings that meet the deck without the bank.
-export POST_PDN_TCL = $(LEVEL_DIR)/bank_vias.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -73,17 +71,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISH
+# The banks' supply vias get landings that meet the deck where the tile stands without its banks
+# (bank_vias.tcl), on the routed tile before its final database and GDS are written.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/bank_vias.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
 export SKIP_REPORT_METRICS = 0
 
 # HOOKS OF EACH STAGE
 # A stage is run again when one of its own hooks changes.
-export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl bank_vias.tcl scan_swap.tcl) $(PROJECT_DIR)/tools/keep_logic.tcl
+export FLOORPLAN_HOOKS = $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl grid.tcl pdn.tcl scan_swap.tcl) $(PROJECT_DIR)/tools/keep_logic.tcl
 export PLACE_HOOKS = $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/place_repair.tcl
 export CTS_HOOKS = $(addprefix $(LEVEL_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl check_ports.tcl) \
   $(PROJECT_DIR)/tools/hold_repair.tcl
 export GRT_HOOKS = $(LEVEL_DIR)/route_pre.tcl $(PROJECT_DIR)/tools/hold_repair.tcl
 export ROUTE_HOOKS =
-export FINAL_HOOKS =
+export FINAL_HOOKS = $(LEVEL_DIR)/bank_vias.tcl
 export VIEWS_HOOKS = $(LEVEL_DIR)/views.tcl $(VIEWS_SDC_FILE)
