@@ -90,8 +90,9 @@ Clocks and flat timing
 ----------------------
 
 The figures below are from run 16 (the flow of ``8b22c50``, built by ``make signoff`` from a
-clean checkout at ``a6dbc30``), timed flat across both levels with each level's extracted
-wires (``make vallenar_gse-flat_timing`` and ``make check-skew``).
+clean checkout at ``a6dbc30`` and again, with the same figures, at ``d819d3d``), timed flat
+across both levels with each level's extracted wires (``make vallenar_gse-flat_timing`` and
+``make check-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,9 @@ tile's own 0.68 %.
 Open items
 ----------
 
-The block is not signed off. The README's "Open" list and ``signoff/pending`` name every open
-item with its figure. The one that touches integration is the DRC rule M4.W.3 at the top:
-2,992 markers in run 16's whole run, all on the via arrays on the banks' M4 supply rails
-inside the tiles, which the tile's own run clears and the top's counts.
+Both levels are signed off (release 1.1, ``runs/019``): the whole runs and the release runs of
+the sign-off command end in SIGNOFF PASS at the tile and at the top. The README's "Open" list
+names what is left; of that, the thin ``east_tdata`` output hold at FF (above) touches
+integration. The tiles' GDS, which the top's GDS
+holds, draws the banks' supply landings 72 nm high with one row of cuts (the specification's
+Power section), so the top's DRC deck finds no rule broken inside the tiles.

@@ -364,7 +364,10 @@ Power
 -----
 
 The tile has M1 and M2 rails, M5 straps (0.216 um wide) and M6 straps, with its supply pins on
-M6 and M5 pairs over each bank down to the bank's M4 pins. The top has the same rails and
+M6 and M5 pairs over each bank down to the bank's M4 pins. The vias onto the banks' 96 nm M4
+rails have one row of cuts in an M4 landing 72 nm high, drawn inside the rail from its lower
+edge: a landing of the rail's full height is an even multiple of the layer's 24 nm width, which
+the DRC deck forbids wherever the tile stands without its banks, as at the top. The top has the same rails and
 straps in its strips and channels, at 2.7 um (M5) and 5.4 um (M6) in the strips, M7 straps of
 0.544 um every 10.8 um joined to every tile's M6 pins, and an M8/M9 mesh over the whole die.
 

@@ -241,3 +241,36 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 13,317 (top's own)
+   * - 019 tile landings in the floorplan
+     - ``7fa4a90``
+     - tile
+     - ``make -j2 signoff`` from a clean checkout, stopped at the tile's verdict: SIGNOFF FAIL on
+       ``record`` (power 46.377 against 45.463 mW; another placement and tree). Not adopted
+     - +7.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,126
+   * - 019 release 1.1
+     - ``d819d3d``
+     - both
+     - ``make -j2 signoff`` from a clean checkout: SIGNOFF PASS at both levels, every own check
+       passes; ``make release``: SIGNOFF PASS at both levels
+     - +9.55 (sign-off), +13.5 (flat)
+     - 0
+     - +1.51 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 13,317 (top's own)
+   * - 020 top hold trial 1
+     - ``d819d3d`` + ``runs/020-top-hold-trial-1.patch``
+     - top
+     - routed and finished, own timing session only: setup misses on ``east_tready``'s paths.
+       Not adopted
+     - -6.0 (final SPEF), -7.4 (ECO)
+     -
+     - +2.0
+     -
+     -
+     - 12,520 (top's own)
