@@ -88,16 +88,18 @@ so every input arrives 6.7 ps later. The trial moved the tree's routed wires and
 the mean arrival; on the tightest port path of the block that is the whole miss.
 
 Also seen: right after the take-back, before the ECO's hold repair, the worst hold slack read
--122.6 ps, although each buffer taken back was judged to leave at least 7 ps. The repair then
-padded 180 ends with 139 buffers to +2.0 ps. Which ends those were, and why the judgement
-missed them (nets joined by the removal lose their extracted wires until they are routed
-again, which may not be the whole reason), is not yet known.
+-122.6 ps, and the repair then padded 180 ends with 139 buffers to +2.0 ps. A separate timing
+session on the trial's routed database, before its ECO, ran the take-back alone on the same
+extraction: it took 4,651 buffers and moved the worst hold from -14.8 to -16.4 ps, so the
+judgement holds. The -122.6 ps is therefore most likely the ECO's earlier step, which takes
+out whole hold chains on setup paths under its margin (124 here, 70 in release 1.1) and pads
+them again afterwards; the ECO prints no hold figure between the two, so this is not yet
+shown.
 
 Next
 ----
 
-- Find why the take-back leaves ends far below its margin, and bound it by a timing check
-  after each batch rather than by the per-buffer judgement alone.
+- Print the hold figure after each ECO step, to confirm where the -122.6 ps comes from.
 - Keep ``east_tready``'s paths where they were: either hold the port budget's reference where
   release 1.1 had it, or give the east_tdata registers' input paths the setup back that the
   later reference takes (the row stall copies are clocked late for the same port).
