@@ -85,14 +85,14 @@ mean: it added 128 clock buffers and took back 40 at that bound (release 1.1: 19
 In the final timing session the port budget's reference register, which the SDC picks at the
 mean clock arrival over the top's registers, sits at 743.0 ps against 736.3 ps in release 1.1,
 so every input arrives 6.7 ps later. The trial moved the tree's routed wires and with them
-the mean arrival; on the tightest port path of the block that is the whole miss.
+the mean arrival; on the tightest port path of the block that is about the whole miss.
 
 Also seen: right after the take-back, before the ECO's hold repair, the worst hold slack read
 -122.6 ps, and the repair then padded 180 ends with 139 buffers to +2.0 ps. A separate timing
 session on the trial's routed database, before its ECO, ran the take-back alone on the same
-extraction: it took 4,651 buffers and moved the worst hold from -14.8 to -16.4 ps, so the
-judgement holds. The -122.6 ps is therefore most likely the ECO's earlier step, which takes
-out whole hold chains on setup paths under its margin (124 here, 70 in release 1.1) and pads
+extraction: it took 4,651 buffers and moved the worst hold from -14.8 to -16.4 ps (an end
+already below zero lost 1.6 ps; which removal did that is not traced). The -122.6 ps is
+therefore most likely the ECO's earlier step, which takes out whole hold chains on setup paths under its margin (124 here, 70 in release 1.1) and pads
 them again afterwards; the ECO prints no hold figure between the two, so this is not yet
 shown.
 
