@@ -92,9 +92,9 @@ Also seen: right after the take-back, before the ECO's hold repair, the worst ho
 session on the trial's routed database, before its ECO, ran the take-back alone on the same
 extraction: it took 4,651 buffers and moved the worst hold from -14.8 to -16.4 ps (an end
 already below zero lost 1.6 ps; which removal did that is not traced). The -122.6 ps is
-therefore most likely the ECO's earlier step, which takes out whole hold chains on setup paths under its margin (124 here, 70 in release 1.1) and pads
-them again afterwards; the ECO prints no hold figure between the two, so this is not yet
-shown.
+therefore most likely the ECO's earlier step, which takes out whole hold chains on setup
+paths under its margin (124 here, 70 in release 1.1) and pads them again afterwards; the ECO
+prints no hold figure between the two, so this is not yet shown.
 
 Next
 ----
