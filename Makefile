@@ -95,6 +95,7 @@ handoff: gse_tile-views vallenar_gse-views
 	$(MAKE) --no-print-directory -j1 handoff-files handoff-sdc handoff-sdc-check handoff-manifest
 
 include tools/handoff.mk
+include tools/hold_classes.mk
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, a whole run of the sign-off command at each
@@ -119,9 +120,13 @@ signoff-gse_tile: gse_tile-views
 	$(SIGNOFF) run signoff/gse_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/gse_tile
 	@date +'%T sign-off run of gse_tile ends'
 
+# SIGNOFF_TOP_RECORD=--record renews the top's figures in runs/signoff.csv, after a change that
+# moves them on purpose; the file is then committed with the run's record.
+SIGNOFF_TOP_RECORD ?=
+
 signoff-vallenar_gse: signoff-gse_tile vallenar_gse-views
 	@date +'%T sign-off run of vallenar_gse starts'
-	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/vallenar_gse
+	$(SIGNOFF) run signoff/vallenar_gse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RECORD) --out build/signoff/vallenar_gse
 	@date +'%T sign-off run of vallenar_gse ends'
 
 signoff: signoff-vallenar_gse
