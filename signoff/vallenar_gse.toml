@@ -90,6 +90,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every register for a scan flop after the floorplan and stitches the chains after global placement"
 
+# AREA AND POWER
+# The top's own cells (the tiles, taps and fill left out) and the block's power under the workload
+# below, at most release 1.0's power and about 600 um2 under its cell area, once the hold buffers
+# that the flow padded on estimated wires are taken back (runs/020 to 021).
+[[goal]]
+figure = "cell_area_um2"
+max = 12700
+
+[[goal]]
+figure = "power_mw"
+max = 807.1
+
 # POWER
 # The workload loads the ring fast, then runs ring_clk at 10 ns for the measured window. The feed
 # points of the drop analysis are the node chip's bumps over the die, generated into

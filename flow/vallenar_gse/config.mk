@@ -113,7 +113,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # After detailed routing, repair against extracted wires (eco.tcl), before the fill cells.
 export PRE_FILLCELL_TCL = $(FLOW_TOP_DIR)/eco.tcl
 export ECO_SETUP_MARGIN = 15
-export ECO_HOLD_MARGIN = 6
+# The ECO's hold margin covers the measured gap between this extraction and sign-off's at FF
+# (make hold-gap, runs/021). Over the register ends that sign-off reads under 10 ps of hold, the
+# flow's own extraction read up to 5.5 ps more on release 1.1's layout (99 % within 5.2 ps) and up
+# to 5.9 ps more on the second trial of the hold work, where one row-sum end that the ECO had left
+# at +3.9 ps missed by 1.8 ps at sign-off. 8 ps keeps 2 ps over the largest gap seen. Output ports
+# differ by more, since each session picks its own port reference; their buffers stay.
+export ECO_HOLD_MARGIN = 8
 export ECO_INPUT_HOLD_MARGIN = 10
 export ECO_TILE_CLOCK_STAGES = 1
 
@@ -129,10 +135,10 @@ export FLOORPLAN_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,floorplan.tcl tiles.tcl pi
                          $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 export PLACE_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,regions.tcl place_post.tcl scan_tree.tcl place_repair.tcl port_buffers.tcl picture.tcl) \
                      $(PROJECT_DIR)/flow/gse_tile/scan_stitch.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
-export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl \
+export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FLOW_TOP_DIR)/scan_leaves.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl \
                    $(PROJECT_DIR)/tools/keep_logic.tcl
 export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
-export ROUTE_HOOKS = $(FLOW_TOP_DIR)/eco.tcl $(FLOW_TOP_DIR)/upper_grid.tcl $(FLOW_TOP_DIR)/tile_feed.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
+export ROUTE_HOOKS = $(FLOW_TOP_DIR)/eco.tcl $(FLOW_TOP_DIR)/hold_takeback.tcl $(FLOW_TOP_DIR)/upper_grid.tcl $(FLOW_TOP_DIR)/tile_feed.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export FINAL_HOOKS = $(FLOW_TOP_DIR)/final_pre.tcl $(TILE_GDS)
 # HAND-OFF VIEWS
 # The top's views are written like the tile's, one corner a session, with the tile's view of the

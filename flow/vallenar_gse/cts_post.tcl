@@ -103,6 +103,10 @@ for {set stage 0} {$stage < 6} {incr stage} {
 }
 puts [format "cts_post: row stall copies now clocked at %s ps" [join [lmap arrival $stalls { format %.1f $arrival }] ", "]]
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains are stitched again now that each register's leaf is known (scan_leaves.tcl).
+source [file join [file dirname [info script]] scan_leaves.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the SDC reads from the
 # built tree.
@@ -122,9 +126,11 @@ report_clock_skew
 source [file join [file dirname [info script]] input_hold.tcl]
 
 # REPAIR
-# Hold repair pads only the ends under the margin, as on the tile.
+# Setup only. Hold is repaired after global routing and on the extracted wires of the routed
+# ECO, whose parasitics are those that sign-off reads: on placement estimates this stage put in
+# 5,880 hold buffers on run 11, most of which the extracted layout did not need (runs/011).
 source [file join [file dirname [info script]] .. .. tools hold_repair.tcl]
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -73,6 +73,9 @@ set ::env(SKIP_GATE_CLONING) 1
 if { [llength $::eco_hold_buffers] > 0 } {
   remove_buffers {*}$::eco_hold_buffers
 }
+puts "eco: after the hold buffers on setup paths are taken out"
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper -setup
 
 # USEFUL SKEW
@@ -134,10 +137,16 @@ set port_clock_bound [expr { [tcl::mathop::+ {*}$core_arrivals] / [llength $core
 puts [format "eco: %d core_clk port registers, %d of them held below %.1f ps" \
   [llength $core_arrivals] [array size ::eco_port_clock_pin] $port_clock_bound]
 
+# Every end within the margin is a candidate, and a step stands only if the paths that the
+# register launches still keep ECO_SETUP_MARGIN after it. In the first trial of the hold work
+# (runs/020) only the worst 100 ends were looked at, and a step was refused unless the launched
+# paths kept twice the step on top of the margin: 128 east_tdata registers, whose output paths
+# kept 42 ps, stayed 6 ps short on east_tready's paths.
 set ::eco_skewed 0
 set ::eco_skew_refused 0
+set ::eco_skew_launch_refused 0
 set skew_margin 16
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max $skew_margin] {
   set endpoint [$path_end pin]
   set cell [get_cells -of_objects $endpoint]
@@ -146,11 +155,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
   }
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   set output_pin [get_pins -of_objects $cell -filter "direction == output"]
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < 3} {incr step} {
     set input_slack [get_property $endpoint slack_max]
-    set output_slack [get_property $output_pin slack_max]
-    if { $input_slack >= $skew_margin
-         || $output_slack < $::env(ECO_SETUP_MARGIN) + 2 * ($skew_margin - $input_slack) } {
+    if { $input_slack >= $skew_margin } {
       break
     }
     set name eco_clock_delay_${::eco_skewed}
@@ -162,82 +169,124 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
       incr ::eco_skew_refused
       break
     }
+    if { [get_property $output_pin slack_max] < $::env(ECO_SETUP_MARGIN)
+         || [get_property $endpoint slack_max] <= $input_slack } {
+      remove_buffers [get_full_name $buffer]
+      incr ::eco_skew_launch_refused
+      break
+    }
     incr ::eco_skewed
   }
 }
-puts "eco: $::eco_skewed clock delay buffers for useful skew, $::eco_skew_refused taken back at the port skew bound"
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: $::eco_skewed clock delay buffers for useful skew, $::eco_skew_refused taken back at the port skew bound,\
+  $::eco_skew_launch_refused where a launched path fell under the margin or the end gained nothing"
 
 # INPUT HOLD FOR FLAT TIMING
 # Flat timing counts the port budgets from the mean arrival over the tiles' registers too, which
 # read east_tready's hold 8.5 ps worse than this round did in run 11 (-5.8 ps against +2.7 ps),
 # where setup on the same paths had 55 ps or more. Hold repair takes the inputs to
 # ECO_INPUT_HOLD_MARGIN below the SDC's earliest arrival, and the SDC is read again after it.
-foreach port [get_ports {scan_in* west_tdata* west_tvalid west_tlast east_tready ring_in ring_shift ring_commit}] {
-  set name [get_full_name $port]
-  set clock core_clk
-  if { [string match ring_* $name]
-       || ([regexp {^scan_in\[([0-9]+)\]$} $name -> chain] && $chain % 9 == 8) } {
-    set clock ring_clk
+proc eco_input_hold_budget { } {
+  foreach port [get_ports {scan_in* west_tdata* west_tvalid west_tlast east_tready ring_in ring_shift ring_commit}] {
+    set name [get_full_name $port]
+    set clock core_clk
+    if { [string match ring_* $name]
+         || ([regexp {^scan_in\[([0-9]+)\]$} $name -> chain] && $chain % 9 == 8) } {
+      set clock ring_clk
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min -$::env(ECO_INPUT_HOLD_MARGIN) $port
   }
-  set_input_delay {*}[at_mean_arrival $clock] -min -$::env(ECO_INPUT_HOLD_MARGIN) $port
 }
+eco_input_hold_budget
+source [file join [file dirname [info script]] hold_takeback.tcl]
 repair_timing_helper -hold
 source $::env(TOP_SDC_FILE)
 
-# LEGALIZATION
-# Only new and resized cells may move: the others are locked around the placer.
-set ::eco_changed {}
-foreach inst [$::eco_block getInsts] {
-  set name [$inst getName]
-  if { [info exists ::eco_before($name)] && [lindex $::eco_before($name) 0] eq [[$inst getMaster] getName] \
-       && [lindex $::eco_before($name) 1] eq [$inst getLocation] } {
-    if { [$inst getPlacementStatus] in {PLACED FIRM} } {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend ::eco_changed $inst
+# LEGALIZATION, REROUTE AND EXTRACTION OF A ROUND
+# Only new and resized cells may move: the others are locked around the placer. Every net on a new,
+# resized or moved cell loses its wires, and so do the nets of removed buffers.
+proc eco_snapshot { } {
+  array unset ::eco_before
+  foreach inst [$::eco_block getInsts] {
+    set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
 }
-detailed_placement
-foreach inst [$::eco_block getInsts] {
-  set name [$inst getName]
-  if { [info exists ::eco_before($name)] && [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus [lindex $::eco_before($name) 2]
-  }
-}
-check_placement -verbose
 
-# ROUTES TO REDO
-# Every net on a new, resized or moved cell loses its wires, and the removed buffers' nets have
-# already lost theirs.
-foreach inst [$::eco_block getInsts] {
+proc eco_unchanged { inst } {
   set name [$inst getName]
-  if { [info exists ::eco_before($name)] && [lindex $::eco_before($name) 0] eq [[$inst getMaster] getName] \
-       && [lindex $::eco_before($name) 1] eq [$inst getLocation] } {
-    continue
+  return [expr { [info exists ::eco_before($name)] \
+                 && [lindex $::eco_before($name) 0] eq [[$inst getMaster] getName] \
+                 && [lindex $::eco_before($name) 1] eq [$inst getLocation] }]
+}
+
+proc eco_finish_round { round } {
+  set ::eco_changed {}
+  foreach inst [$::eco_block getInsts] {
+    if { [eco_unchanged $inst] } {
+      if { [$inst getPlacementStatus] in {PLACED FIRM} } {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend ::eco_changed $inst
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+  detailed_placement
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if { [info exists ::eco_before($name)] && [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus [lindex $::eco_before($name) 2]
+    }
+  }
+  check_placement -verbose
+
+  foreach inst [$::eco_block getInsts] {
+    if { [eco_unchanged $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  foreach name $::eco_merged_nets {
+    set net [$::eco_block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-foreach name $::eco_merged_nets {
-  set net [$::eco_block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $::eco_changed] new or resized cells"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  puts "eco: round $round, [llength $::eco_changed] new or resized cells"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt -verbose 1
 
-# RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::eco_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::eco_spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::eco_spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+  puts "eco: after round $round"
+  report_worst_slack -max
+  report_worst_slack -min
 }
-report_worst_slack -max
-report_worst_slack -min
+
+eco_finish_round 1
+
+# SECOND ROUND ON THE ROUTED RESULT
+# The take-back judges joined nets before they are routed again. Rerouted, some of them read less
+# hold than the take-back saw, and a row sum's net joined over its whole length broke the slew limit
+# at sign-off (runs/021: 352 ps against 320, and one row-sum end at -1.8 ps of hold where this round
+# read +3.9 ps). Slew, capacitance and hold are repaired once more on the rerouted extraction, and
+# only the nets that this touches are routed again.
+eco_snapshot
+set ::eco_merged_nets {}
+# The slew limit is repaired with 10 % in hand, as the missed net read 10 % over it at sign-off.
+global_route -start_incremental
+set ::env(SLEW_MARGIN) 10
+repair_design_helper
+eco_input_hold_budget
+repair_timing_helper -hold
+source $::env(TOP_SDC_FILE)
+eco_finish_round 2
