@@ -138,7 +138,7 @@ export PLACE_HOOKS = $(addprefix $(FLOW_TOP_DIR)/,regions.tcl place_post.tcl sca
 export CTS_HOOKS = $(FLOW_TOP_DIR)/cts_pre.tcl $(FLOW_TOP_DIR)/cts_post.tcl $(FLOW_TOP_DIR)/scan_leaves.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl \
                    $(PROJECT_DIR)/tools/keep_logic.tcl
 export GRT_HOOKS = $(FLOW_TOP_DIR)/route_pre.tcl $(FLOW_TOP_DIR)/input_hold.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
-export ROUTE_HOOKS = $(FLOW_TOP_DIR)/eco.tcl $(FLOW_TOP_DIR)/hold_takeback.tcl $(FLOW_TOP_DIR)/upper_grid.tcl $(FLOW_TOP_DIR)/tile_feed.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
+export ROUTE_HOOKS = $(FLOW_TOP_DIR)/eco.tcl $(FLOW_TOP_DIR)/hold_takeback.tcl $(FLOW_TOP_DIR)/port_skew.tcl $(FLOW_TOP_DIR)/upper_grid.tcl $(FLOW_TOP_DIR)/tile_feed.tcl $(PROJECT_DIR)/tools/hold_repair.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
 export FINAL_HOOKS = $(FLOW_TOP_DIR)/final_pre.tcl $(TILE_GDS)
 # HAND-OFF VIEWS
 # The top's views are written like the tile's, one corner a session, with the tile's view of the

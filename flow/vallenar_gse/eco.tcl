@@ -65,6 +65,7 @@ puts "eco: [llength $::eco_hold_buffers] hold buffers on setup paths under the m
 global_route -start_incremental
 source [file join [file dirname [info script]] upper_grid.tcl]
 source [file join [file dirname [info script]] tile_feed.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 set ::env(SKIP_PIN_SWAP) 1
