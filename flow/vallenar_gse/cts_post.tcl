@@ -129,11 +129,12 @@ source [file join [file dirname [info script]] input_hold.tcl]
 # Setup only. Hold is repaired after global routing and on the extracted wires of the routed
 # ECO, whose parasitics are those that sign-off reads: on placement estimates this stage put in
 # 5,880 hold buffers on run 11, most of which the extracted layout did not need (runs/011).
-# The repair here sizes cells only, as release 1.1's did. With the chains restitched, a repair that
-# could take buffers out (of setup alone or of setup and hold, runs/021 and 022) took out 2,001
-# buffers and put in 1,964 others, which crowded the west strip (global route congestion 4,380
-# against 2,014) and routed the tree's west branch up to 30 ps late; one that could only add them
-# put in 1,027 (about 100 um2), most of them for paths that global routing repairs anyway.
+# The repair here sizes cells only. With the chains restitched, a repair that could also take
+# buffers out (of setup alone, or of setup and hold as in release 1.1) took out 2,001 buffers and
+# put in 1,964 others, and one that could only add them put in 1,027 (about 100 um2), mostly on
+# scan hops between leaf groups, which the global route stage buffers on its own wires anyway
+# (runs/021 and 022). The tree's west branch routed late with each of these repairs; the ECO
+# brings its port registers back towards the mean (port_skew.tcl).
 source [file join [file dirname [info script]] .. .. tools hold_repair.tcl]
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup -skip_buffering
