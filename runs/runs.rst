@@ -274,3 +274,37 @@ Records of the runs that decided something are beside this file.
      -
      -
      - 12,520 (top's own)
+   * - 021 top hold trial 2
+     - ``cf41cda`` with the ECO's hold margin at 6 ps and no second ECO round
+     - top
+     - finished; sign-off command's partial run: setup met, hold -1.8 ps on a row sum, slew
+       352 ps on a row sum's net, port skew 57.7 ps on the input stage. Not adopted
+     - +2.98 (sign-off)
+     -
+     - -1.82 (sign-off)
+     -
+     -
+     - 12,526 (top's own)
+   * - 022 B
+     - ``cf41cda`` with a setup-only tree stage repair that takes out no buffer
+     - top
+     - finished; sign-off command's partial run: clocks, electrical, power pass; setup -1.4 ps
+       into a row head's weight gate. Not adopted
+     - -1.38 (sign-off)
+     -
+     - +3.78 (sign-off)
+     -
+     -
+     - 12,751 (top's own)
+   * - 022 C
+     - ``e1d6ff3``
+     - top
+     - finished; sign-off command's partial run (slack, clocks, electrical, placement, power):
+       placement, power, electrical and slack pass (clocks not finished; judged by run 023 on
+       the same layout)
+     - +11.9 (own session)
+     -
+     - +7.6 (own session, FF)
+     -
+     -
+     - 12,525 (top's own)
