@@ -28,8 +28,9 @@ foreach inst [$::eco_block getInsts] {
 
 # TILE CLOCK PINS
 # On extracted wires the tiles' registers came out up to 121 ps ahead of the latest of the top's
-# own, against 120 ps of skew allowed across the hierarchy. Each tile's core_clk pin gets
-# ECO_TILE_CLOCK_STAGES more buffers, like those of the tree step, ahead of the repair.
+# own (run 11) and 128.1 ps (run 23), against 120 ps of skew allowed across the hierarchy. Each
+# tile's core_clk pin gets ECO_TILE_CLOCK_STAGES more buffers, like those of the tree step, ahead
+# of the repair, which then sees the tiles' new arrivals.
 for {set stage 0} {$stage < $::env(ECO_TILE_CLOCK_STAGES)} {incr stage} {
   set index 0
   foreach pin [get_pins u_tile_*/core_clk] {
