@@ -308,3 +308,25 @@ Records of the runs that decided something are beside this file.
      -
      -
      - 12,525 (top's own)
+   * - 023
+     - ``6ea952e``
+     - both
+     - ``make -j2 signoff`` from a clean checkout: SIGNOFF PASS at both levels (top: goals met),
+       own checks: skew across the hierarchy FAIL (128.1 ps at SS); tile release run PASS. Not
+       released
+     - +6.49 (sign-off), +13.5 (flat)
+     - 0
+     - +3.59 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 12,525 (top's own)
+   * - 024
+     - ``48ce3a4``, ECO and final stage on run 23's routed top
+     - top
+     - finished; ``check-skew`` 106.2 ps at SS, 90.5 ps at FF
+     - +13.0 (ECO)
+     -
+     - +8.0 (ECO)
+     -
+     -
+     - 12,517 (top's own)
