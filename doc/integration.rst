@@ -89,10 +89,10 @@ FF against that minimum.
 Clocks and flat timing
 ----------------------
 
-The figures below are from run 16 (the flow of ``8b22c50``, built by ``make signoff`` from a
-clean checkout at ``a6dbc30`` and again, with the same figures, at ``d819d3d``), timed flat
-across both levels with each level's extracted wires (``make vallenar_gse-flat_timing`` and
-``make check-skew``).
+The figures below are from run 25 (release 1.2, the flow of ``48ce3a4``, built by ``make
+signoff`` from a clean checkout), timed flat across both levels with each level's extracted
+wires (``make vallenar_gse-flat_timing`` and ``make check-skew``). Release 1.1's are in
+``runs/019``.
 
 .. list-table::
    :header-rows: 1
@@ -101,34 +101,33 @@ across both levels with each level's extracted wires (``make vallenar_gse-flat_t
      - SS
      - FF
    * - ``core_clk`` insertion to the block's registers
-     - 750.6 ps
-     - 470.9 ps
+     - 775.9 ps
+     - 502.7 ps
    * - Skew across the hierarchy (limit 120 ps)
-     - 101.5 ps
-     - 71.8 ps
+     - 106.2 ps
+     - 90.5 ps
    * - Worst setup / hold, every path
-     - +13.5 / +4.9 ps
-     - +129.9 / +0.2 ps
+     - +11.7 / +4.9 ps
+     - +128.5 / +0.2 ps
    * - Stall paths, setup / hold
-     - +61.8 / +105.8 ps
-     - +319.7 / +43.0 ps
+     - +85.6 / +117.1 ps
+     - +336.0 / +60.0 ps
    * - Broadcast from the row heads, setup / hold
-     - +95.4 / +82.3 ps
-     - +352.1 / +26.4 ps
+     - +133.5 / +60.2 ps
+     - +342.5 / +14.2 ps
    * - Broadcast from tile to tile, setup / hold
-     - +186.9 / +91.9 ps
-     - +398.5 / +41.3 ps
+     - +184.8 / +88.9 ps
+     - +397.6 / +40.4 ps
 
-The sign-off command, which times the tiles by their Liberty views, reads setup at +9.55 ps
-(SS) and hold at +1.51 ps (FF) in every mode; its thinnest hold is inside the east merge
-(``u_east_merge.product`` into ``part``), and flat timing's (+0.2 ps at FF) inside tile
-``u_tile_2_0`` (weight forwarder into the load chain). The ``east_tdata`` outputs' hold at FF
-is thin too: a session of the hand-off check with the project's SDC and the flow's SPEF reads
-it at -4.0 ps (``east_tdata[90]``), because ``at_mean_arrival`` picks a later reference
-register there (458.0 ps, against the sign-off run's mean arrival of 437.3 ps at FF); the
-sign-off run, with its own extraction and reference, passes it, and the written hand-off SDC
-reads +4.6 ps. A receiver should take the SDC's minimum output delay on ``east_tdata`` as a
-bound with only a few picoseconds to spare at FF.
+The sign-off command, which times the tiles by their Liberty views, reads setup at +7.61 ps
+(SS, ``east_tready`` into a row stall copy) and hold at +3.42 ps (FF, ``east_tdata[119]`` into a
+scan input of the east merge) in every mode; flat timing's thinnest hold is +0.2 ps at FF, inside
+tile ``u_tile_0_1`` (weight forwarder into the load chain). The
+``east_tdata`` outputs' hold at FF reads +52.6 ps at sign-off. A session of the hand-off check
+with the project's SDC and the flow's SPEF, where ``at_mean_arrival`` picks its own reference
+register, reads it at +7.85 ps, and the written hand-off SDC at +7.97 ps (release 1.1: -4.0 and
++4.6 ps). A receiver should take the SDC's minimum output delay on ``east_tdata`` as a bound
+with a few picoseconds to spare at FF.
 
 Stream rules
 ------------
@@ -172,7 +171,7 @@ The drop analysis assumes that the node chip lands VDD and VSS bumps on the mesh
 checkerboard with 16 um pads, so that each rail's bumps are 50 um apart along a row
 (``make bump_sources`` writes them as feed points for the routed top). The block draws about
 0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each. At these bumps the
-top's drop is 0.96 % on VDD and 1.27 % on VSS (run 16, and run 14 before it), and the
+top's drop is 0.96 % on VDD and 1.27 % on VSS (run 25, as in runs 14 and 16), and the
 tile's own 0.68 %.
 
 Open items

@@ -2,7 +2,7 @@ Run 25: make signoff from a clean checkout at 48ce3a4
 =====================================================
 
 One ``make -j2 signoff SIGNOFF_TOP_RECORD=--record`` in a fresh clone at ``48ce3a4`` with an
-empty build folder, from 23:25 on 2026-12-21, on the same machine (15 cores, 47 GB), alone but
+empty build folder, 23:25 on 2026-12-21 to 01:04 (make exit 0), on the same machine (15 cores, 47 GB), alone but
 for ``make hold-classes`` and ``make hold-gap`` on its build during the top's whole run. The
 flow is run 23's with a second clock stage before each tile in the ECO (``runs/024``). The
 top's final DEF and GDS are byte for byte run 24's.
@@ -131,9 +131,39 @@ Extraction gap
 Own checks
 ----------
 
-{OWN}
+``make handoff equiv checks vallenar_gse-flat_timing`` after the whole runs, 00:33 to 01:04:29
+(make exit 0), beside the top's release run from 00:38:
+
+- Equivalence of each level's last netlist with its RTL: EQUIVALENT (exit 0) at both levels; the
+  top's in 11 s.
+- ``check-floorplan`` passes at both levels (utilisation 68.4 % in the tile, 62.5 % of the top's
+  strips); ``check-vt``: SLVT 20.8 % of the tile's 57,532 cells, 9.2 % of the top's 80,459,
+  19.9 % of the block's 1,000,971; ``check-reset`` and ``check-freeze`` pass.
+- ``check-scan``: the tile's 9 chains and the top's 45 chains (longest 3,332 flops, 10,028
+  cycles at 10 ns) are traced and flushed with no mismatch.
+- ``check-skew``: 106.2 ps at SS and 90.5 ps at FF across the hierarchy (limit 120 ps; release
+  1.1: 101.5 and 71.8 ps). Insertion to the latest register 775.9 ps at SS.
+- ``check-bank-clip``: passes on both banks.
+- Flat timing: SS setup +11.7 / hold +4.9 ps, FF setup +128.5 / hold +0.2 ps; stall paths into
+  the tiles SS +85.6 / +117.1 ps, FF +336.0 / +60.0 ps; broadcast from the row heads SS +133.5 /
+  +60.2 ps, FF +342.5 / +14.2 ps; tile to tile SS +184.8 / +88.9 ps, FF +397.6 / +40.4 ps
+  (release 1.1: SS +13.5 / +4.9, FF +129.9 / +0.2; heads' hold at FF +26.4 ps).
+- Hand-off views gathered again (``build/handoff``), the manifest naming ``d2c083c``: the
+  checkout had been moved on from ``48ce3a4`` to it for the release runs, and the two differ
+  only in ``runs/`` and the README. The hand-off SDC check of the top in ``func`` at FF reads hold
+  +7.85 ps with the project's SDC and +7.97 ps with the written one (release 1.1: -4.03 and
+  +4.60 ps), setup +125.2 and +125.3 ps; at SS setup +13.5 and +12.7 ps, hold +10.0 ps.
 
 Release runs
 ------------
 
-{RELEASE}
+``make release-vallenar_gse SIGNOFF_TOP_JOBS=9`` in the same checkout at ``d2c083c`` (the recorded
+figures committed), 00:38:18 to 01:39:42, beside the own checks: SIGNOFF PASS vallenar_gse, 30
+passed (``record`` 17 of 17 against the new figures, DRC deck 3,676 s).
+
+``make release-gse_tile``, first from 01:07:02 beside the top's release run: SIGNOFF FAIL, 26
+passed, ``power`` and ``ir`` not run because the bench's build lost its simulator to the
+machine's memory (Verilator killed, signal 9), and ``record`` therefore missing ``power_mw``.
+Run again alone from 01:40:33 to 02:01:02: SIGNOFF PASS gse_tile, 29 passed, ``record`` 17 of 17.
+
+Release 1.2 is ``d2c083c``, tagged ``v1.2``.

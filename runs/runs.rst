@@ -330,3 +330,15 @@ Records of the runs that decided something are beside this file.
      -
      -
      - 12,517 (top's own)
+   * - 025 release 1.2
+     - ``48ce3a4``
+     - both
+     - ``make -j2 signoff`` from a clean checkout: SIGNOFF PASS at both levels (top: goals met),
+       every own check passes; ``make release``: SIGNOFF PASS at both levels (the tile's
+       second run; the first lost its bench build to memory beside the top's release run)
+     - +7.61 (sign-off), +11.7 (flat)
+     - 0
+     - +3.42 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 12,517 (top's own)
