@@ -1,7 +1,7 @@
 # Steps and settings that only the top level (vallenar_gse) has. Included by
 # tools/flow.mk when LEVEL is vallenar_gse; uses its variables.
 
-.PHONY: flat_timing top_picture
+.PHONY: flat_timing flat_timing_negative top_picture
 
 # REPAIR SETTINGS
 # Set once on the floorplan and kept in the database for the later stages.
@@ -14,15 +14,25 @@ FLOW_FILES += $(TOOLS_DIR)/flow_top.mk $(TOOLS_DIR)/top_floorplan_pre.tcl
 # so that a run in another LEVEL_BUILD is timed on its own layout.
 FLAT_CORNERS = SS FF
 
-flat_timing:
-	@mkdir -p $(LEVEL_BUILD)/flat
-	@set -e; for corner in $(FLAT_CORNERS); do \
+# $(1) corners, $(2) output folder, $(3) extra constraints for a bad input (or empty). Every corner
+# runs, and the step fails after the last one if any failed.
+define flat_run
+	@mkdir -p $(2)
+	@status=0; for corner in $(1); do \
 	  echo "$(LEVEL) flat timing: $$corner"; \
-	  FLAT_CORNER=$$corner FLAT_TOP_DIR=$(LEVEL_BUILD)/final FLAT_OUT=$(LEVEL_BUILD)/flat/$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(LAYPNR) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl > $(LEVEL_BUILD)/flat/flat_$$corner.log 2>&1 \
-	    || { tail -5 $(LEVEL_BUILD)/flat/flat_$$corner.log; exit 1; }; \
-	  grep '^FIGURE' $(LEVEL_BUILD)/flat/flat_$$corner.log; \
-	done
+	  FLAT_CORNER=$$corner FLAT_TOP_DIR=$(LEVEL_BUILD)/final FLAT_OUT=$(2)/$$corner FLAT_EXTRA_TCL=$(3) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl > $(2)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|flat_timing: (MISS|FAIL))' $(2)/flat_$$corner.log || tail -5 $(2)/flat_$$corner.log; \
+	done; exit $$status
+endef
+
+flat_timing:
+	$(call flat_run,$(FLAT_CORNERS),$(LEVEL_BUILD)/flat,)
+
+# Bad input of make check-negative: the same run at SS with 300 ps of setup and hold uncertainty.
+flat_timing_negative:
+	$(call flat_run,SS,$(LEVEL_BUILD)/flat_negative,$(PROJECT_DIR)/tests/cases/bad_flat_timing.tcl)
 
 # PICTURES
 # The top's M8/M9 mesh covers the whole die, so its pictures come from the
