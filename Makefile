@@ -1,7 +1,7 @@
 LEVELS := gse_tile vallenar_gse
 STAGES := synth floorplan place cts grt route final views
 LEVEL_STAGES := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) synth_counts))
-TOP_STEPS := vallenar_gse-flat_timing
+TOP_STEPS := vallenar_gse-flat_timing vallenar_gse-flat_timing_negative
 
 .PHONY: all tile top clean $(LEVEL_STAGES) $(TOP_STEPS) $(addsuffix -clean,$(LEVELS))
 
@@ -15,7 +15,7 @@ top: vallenar_gse-final
 $(addprefix vallenar_gse-,$(STAGES) synth_counts): gse_tile-views
 
 # Flat timing reads both levels' final netlists and parasitics.
-vallenar_gse-flat_timing: gse_tile-final vallenar_gse-final
+vallenar_gse-flat_timing vallenar_gse-flat_timing_negative: gse_tile-final vallenar_gse-final
 
 $(LEVEL_STAGES) $(TOP_STEPS):
 	$(MAKE) -f tools/flow.mk LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
@@ -68,7 +68,7 @@ ci-equiv: gse_tile-views vallenar_gse-final
 	$(MAKE) equiv equiv-negative
 
 ci-checks: gse_tile-views vallenar_gse-final
-	$(MAKE) check-floorplan check-vt check-reset check-negative
+	$(MAKE) check-floorplan check-vt check-reset check-lanes1 check-negative
 
 # SUPPLY FEED
 # The node chip's bump plan over the routed top, as the feed points of the sign-off drop analysis.

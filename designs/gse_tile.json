@@ -75,7 +75,8 @@
       "+test=reset +seed=6",
       "+test=ring +seed=7",
       "+test=extremes +seed=8",
-      "+test=malformed +seed=9"
+      "+test=malformed +seed=9",
+      "+test=reset_pulse +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

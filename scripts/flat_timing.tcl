@@ -85,6 +85,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# A bad input for make check-negative tightens the constraints here.
+set extra [env_or FLAT_EXTRA_TCL ""]
+if { $extra ne "" } {
+  source [need_file $extra]
+}
+
 # REPORTS
 proc path_slack { label delay args } {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
@@ -101,6 +107,7 @@ proc path_slack { label delay args } {
 
 set report [open $out/flat_timing.rpt w]
 set figures {}
+set misses {}
 proc record { name value } {
   upvar figures figures
   lappend figures $name [format %.4f [expr { $value / 1000.0 }]]
@@ -142,6 +149,10 @@ foreach delay {max min} {
       overall {}] {
     lassign [path_slack $label $delay {*}$options] slack path
     record ${label}_${check}_slack_ns $slack
+    if { $slack < 0 } {
+      lappend misses [format "%s %s slack %.1f ps from %s to %s" $label $check $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
     puts $report "== $label $check"
     report_checks -path_delay $delay -through [get_property $path endpoint] {*}$options \
       -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $out/${label}_${check}.rpt
@@ -156,6 +167,11 @@ if { ![string is double -strict $tns_setup] || ![string is double -strict $tns_h
 }
 record setup_tns_ns $tns_setup
 record hold_tns_ns $tns_hold
+foreach { check tns } [list setup $tns_setup hold $tns_hold] {
+  if { $tns < 0 } {
+    lappend misses [format "%s total negative slack %.1f ps" $check $tns]
+  }
+}
 close $report
 
 set summary [open $out/figures.txt w]
@@ -164,4 +180,12 @@ foreach { name value } $figures {
   puts $summary "$name $value"
 }
 close $summary
+
+# VERDICT
+foreach miss $misses {
+  puts "flat_timing: MISS $corner $miss"
+}
+if { [llength $misses] > 0 } {
+  fail "$corner: [llength $misses] negative slack figure(s), reports in $out"
+}
 puts "flat_timing: $corner done, reports in $out"

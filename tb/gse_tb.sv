@@ -12,6 +12,7 @@ module gse_tb;
   localparam real RING_NS = 10.0;
   localparam real RING_PHASE_NS = 3.333;   // odd picoseconds keep ring_clk edges off core_clk edges
   localparam longint WATCHDOG_NS = 1000000;
+  localparam real PIN_DELAY_NS = 0.1;      // a reset pin moves this long after a clock edge
 
   // Runs other than the ring run clock the ring at 0.25 ns so that a full 9941-bit load takes about
   // 3,400 core cycles instead of 134,000. Only the ring controls and the commit level cross.
@@ -24,6 +25,7 @@ module gse_tb;
     logic last;
     int gap;
     logic drop;                            // a load that a core reset will drop in flight
+    logic mark;                            // its acceptance places a reset pulse
   } beat_t;
 
   typedef struct {
@@ -159,6 +161,18 @@ module gse_tb;
   int last_tlast_active = 0;
   logic commit_watch = 1'b0;
   int commit_edge = 0;
+
+  // A reset pulse counts edges from edge 0, the clock edge just before the pin falls, so edge 1 is
+  // the first edge that samples it low. Release is the first edge at which the design acts as if
+  // the pin were sampled high again.
+  int pulse_edge0 = -1;
+  int pulse_low_edges = 0;                 // edges that sample the pin low
+  int pulse_release = 0;
+  int pulse_dropped = 0;
+  int pulse_first_accept = 0;
+  int mark_edge = 0;
+  logic expect_zero_forces = 1'b0;
+  int nonzero_records = 0;
 
   event presented;
 
@@ -353,11 +367,39 @@ module gse_tb;
       end
     end
 
+    // core reset pulse
+    // Records whose last beat is accepted up to edge 3 are dropped, and so is a held beat 0. From
+    // edge 3 no force record may be offered until the first record accepted after the pulse.
+    if (pulse_edge0 >= 0) begin
+      int pulse_edge;
+      logic ready_expected;
+      pulse_edge = core_edges - pulse_edge0;
+      if (pulse_edge == 3) begin
+        pulse_dropped += expect_queue.size();
+        expect_queue.delete();
+        held_valid = 1'b0;
+      end
+      if (pulse_edge >= 1 && pulse_edge <= pulse_release + 3) begin
+        ready_expected = pulse_edge < 3 || pulse_edge >= pulse_release + 2;
+        // At 1 lane the slot pacing also lowers west_tready outside the reset.
+        if ((LANES > 1 || (pulse_edge >= 3 && pulse_edge <= pulse_release + 2)) && west_tready !== ready_expected) begin
+          fail($sformatf("core reset pulse low at %0d edges: west_tready is %b after edge %0d, expected %b",
+                         pulse_low_edges, west_tready, pulse_edge, ready_expected));
+        end
+      end
+    end
+
     // west acceptance at the coming edge
     west_accept = west_tvalid && (west_tready === 1'b1);
     if (west_accept) begin
       progress = 1'b1;
       last_accept_edge = core_edges + 1;
+      if (current.mark) begin
+        mark_edge = last_accept_edge;
+      end
+      if (pulse_edge0 >= 0 && pulse_first_accept == 0 && last_accept_edge - pulse_edge0 > 3) begin
+        pulse_first_accept = last_accept_edge - pulse_edge0;
+      end
       if (commit_watch) begin
         commit_watch = 1'b0;
         if (last_accept_edge != commit_edge + 8) begin
@@ -396,6 +438,13 @@ module gse_tb;
                            expect_queue[0].force_value, east_tdata));
           end else begin
             checked++;
+          end
+          if (expect_zero_forces && east_tdata !== '0) begin
+            fail($sformatf("force record %0d: %h after the ring reset, expected every field 0", expect_queue[0].number,
+                           east_tdata));
+          end
+          if (east_tdata !== '0) begin
+            nonzero_records++;
           end
           begin
             int latency;
@@ -502,6 +551,7 @@ module gse_tb;
     beat.last = last;
     beat.gap = gap;
     beat.drop = 1'b0;
+    beat.mark = 1'b0;
     west_queue.push_back(beat);
   endtask
 
@@ -664,6 +714,16 @@ module gse_tb;
         end
       end
     end
+  endfunction
+
+  function automatic void stage_cleared();
+    for (int q = 0; q < WEIGHT_POLYS; q++) begin
+      for (int j = 0; j < WEIGHT_TERMS; j++) begin
+        next_weight_coef[q][j] = '0;
+      end
+    end
+    next_output_shift = '0;
+    clear_staged_kernels();
   endfunction
 
   function automatic void stage_random();
@@ -1398,6 +1458,145 @@ module gse_tb;
     end
   endtask
 
+  // Records at full rate, with core_rst_n low across 1 to 4 edges at six phases of the stream.
+  // Edge 1 takes beat 1 (phase 0); follows beat 1 by one, two or three edges (phases 1 to 3),
+  // which at 1 lane covers every cycle of the slot; or falls in a one-cycle gap between records
+  // (phase 4) or between the beats of a record (phase 5). The sender keeps offering through the
+  // reset, so the first beat after it may be a second beat, which is discarded.
+  task automatic test_reset_pulse();
+    int pulses;
+    pulses = 0;
+    for (int low_edges = 1; low_edges <= 4; low_edges++) begin
+      for (int phase = 0; phase < 6; phase++) begin
+        logic mark_last;
+        int wait_edges;
+        int marked;
+        int dropped_before;
+
+        mark_last = phase >= 1 && phase <= 4;
+        wait_edges = phase == 2 ? 1 : phase == 3 ? 2 : 0;
+        mark_edge = 0;
+        for (int i = 0; i < 48; i++) begin
+          send_random_atom(2 << 20, 75);
+        end
+        marked = 48 + int'(mark_last);
+        west_queue[marked].mark = 1'b1;
+        if (phase >= 4) begin
+          west_queue[marked + 1].gap = 1;
+        end
+
+        dropped_before = pulse_dropped;
+        pulse_core_reset(low_edges, wait_edges);
+        drain();
+        if (pulse_first_accept != pulse_release + 3) begin
+          fail($sformatf("core reset pulse of %0d edges, phase %0d: first beat after it accepted at edge %0d, expected %0d",
+                         low_edges, phase, pulse_first_accept, pulse_release + 3));
+        end
+        if (pulse_dropped == dropped_before) begin
+          fail($sformatf("core reset pulse of %0d edges, phase %0d: no atom record was in flight", low_edges, phase));
+        end
+        pulse_edge0 = -1;
+        pulses++;
+      end
+    end
+    $display("run %s: %0d core reset pulses dropped %0d atom records in flight", test_name, pulses, pulse_dropped);
+  endtask
+
+  // Waits for the marked beat's acceptance and wait_edges more edges (edge 0), then holds
+  // core_rst_n low from just after edge 0 to just after edge low_edges.
+  task automatic pulse_core_reset(int low_edges, int wait_edges);
+    do begin
+      @(posedge core_clk);
+      #(PIN_DELAY_NS);
+    end while (mark_edge == 0 || core_edges < mark_edge + wait_edges);
+    pulse_low_edges = low_edges;
+    pulse_release = (low_edges < 3 ? 3 : low_edges) + 1;
+    pulse_first_accept = 0;
+    pulse_edge0 = core_edges;
+    core_rst_n = 1'b0;
+    repeat (low_edges) @(posedge core_clk);
+    #(PIN_DELAY_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  // An atom record with one neighbour loaded within one spacing on every axis, so r2 is at most
+  // 3 and the pair is inside the cut-off.
+  task automatic send_close_atom();
+    logic [POS_W-1:0] position [3];
+    logic [255:0] beat1;
+    int bank;
+    int index;
+    for (int axis = 0; axis < 3; axis++) begin
+      position[axis] = near(axis, 1 << 20);
+    end
+    bank = $urandom_range(0, TILES - 1);
+    index = $urandom_range(0, 127);
+    load_neighbour(bank, index, jitter(position[0], 1 << 20), jitter(position[1], 1 << 20), jitter(position[2], 1 << 20),
+                   typical_charge());
+    beat1 = random_slots(50);
+    beat1[8 * bank +: 8] = {1'b1, 7'(index)};
+    send_record(atom_beat0(position[0], position[1], position[2], typical_charge()), beat1);
+  endtask
+
+  // The fitted kernels are committed with ring_commit then held high, and ring_rst_n is low across
+  // exactly one ring_clk edge. The release at edge 6 is a commit of the cleared chain, so every
+  // weight, kernel and the output shift are 0 and every force field is 0. The first beat is
+  // taken at the eighth core_clk edge after that T.
+  localparam int RING_PULSE_COMMIT_EDGE = 6;
+
+  task automatic test_ring_reset_pulse();
+    int nonzero_before;
+    int pairs_before;
+
+    // fitted kernels in use, ring_commit held high
+    @(negedge ring_clk);
+    ring_ns = RING_NS;
+    repeat (2) @(posedge ring_clk);
+    ring_commit_at(1'b1);
+    wait_cycles(8);
+    nonzero_before = nonzero_records;
+    for (int i = 0; i < 24; i++) begin
+      send_close_atom();
+    end
+    drain();
+    if (nonzero_records == nonzero_before) begin
+      fail("no force record was non-zero before the ring reset");
+    end
+
+    // ring reset pulse
+    stage_cleared();
+    west_enable = 1'b0;
+    @(posedge ring_clk);
+    #(PIN_DELAY_NS);
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    #(PIN_DELAY_NS);
+    ring_rst_n = 1'b1;
+    repeat (RING_PULSE_COMMIT_EDGE - 1) @(posedge ring_clk);
+    commit_edge = core_edges;
+    commit();
+
+    // atoms with pairs inside the cut-off
+    pairs_before = pairs_inside;
+    expect_zero_forces = 1'b1;
+    send_random_atom(2 << 20, 100);
+    for (int i = 0; i < 24; i++) begin
+      send_close_atom();
+    end
+    commit_watch = 1'b1;
+    repeat (7) @(posedge core_clk);
+    west_enable = 1'b1;
+    drain();
+    expect_zero_forces = 1'b0;
+    if (commit_watch) begin
+      fail("no beat was taken after the ring reset");
+    end
+    if (pairs_inside == pairs_before) begin
+      fail("no pair inside the cut-off after the ring reset");
+    end
+    ring_commit_release();
+  endtask
+
   task automatic test_ring();
     logic traffic_on;
 
@@ -1624,6 +1823,12 @@ module gse_tb;
       "loads": test_loads();
       "reset": test_reset();
       "ring": test_ring();
+      // Sign-off takes at most twelve runs, so the run of core reset pulses ends with the ring's.
+      "reset_pulse": begin
+        test_reset_pulse();
+        test_ring_reset_pulse();
+      end
+      "ring_reset_pulse": test_ring_reset_pulse();
       "extremes": test_extremes();
       "malformed": test_malformed();
       default: fail($sformatf("unknown test %s", test_name));

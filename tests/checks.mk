@@ -17,9 +17,10 @@ CHECK_TILE_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,fin
 CHECK_TOP_CELLS ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/vallenar_gse/,final/vallenar_gse.def place/vallenar_gse.def synth/vallenar_gse.v))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-vt check-reset check-reset-bad \
-  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-bank-clip check-freeze
+  check-scan check-scan-tile check-scan-top check-skew check-skew-tile check-negative check-bank-clip check-freeze \
+  check-lanes1 check-lanes1-bad
 
-checks: check-floorplan check-vt check-reset check-freeze check-scan check-skew check-bank-clip
+checks: check-floorplan check-vt check-reset check-freeze check-lanes1 check-scan check-skew check-bank-clip
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -114,6 +115,46 @@ $(FREEZE_BUILD)/bad_%/rtl/gse_tile_control.sv: $(CHECKS_CASES)/bad_freeze_%_gse_
 check-freeze-bad-%: $(FREEZE_BUILD)/bad_%/rtl/gse_tile_control.sv
 	$(call freeze_run,$(FREEZE_BUILD)/bad_$*/rtl,$(FREEZE_BUILD)/bad_$*)
 
+# ONE-LANE BUILD
+# The bench's reset pulse run and two short traffic runs on a copy of the RTL with LANES = 1.
+# LANES1_RTL may name another RTL folder to copy.
+BENCH_SIM ?= $(CHECKS_ROOT)/tools/sim_bench.sh
+LANES1_RTL ?= $(CHECKS_ROOT)/rtl
+LANES1_BUILD ?= $(CHECKS_BUILD)/lanes1
+LANES1_RUNS := reset_pulse:10 gaps:4 backpressure:1
+LANES1_BENCH := $(CHECKS_ROOT)/model/gse_model_pkg.sv $(CHECKS_ROOT)/tb/gse_tb.sv \
+  $(CHECKS_ROOT)/tb/ICGx1_ASAP7_75t_L.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv
+
+check-lanes1:
+	rm -rf $(LANES1_BUILD) && mkdir -p $(LANES1_BUILD)/rtl
+	cp $(LANES1_RTL)/*.sv $(LANES1_BUILD)/rtl/
+	sed -i -E 's/^( *localparam int LANES =) [0-9]+;/\1 1;/' $(LANES1_BUILD)/rtl/gse_pkg.sv
+	grep -Eq '^ *localparam int LANES = 1;' $(LANES1_BUILD)/rtl/gse_pkg.sv
+	$(CHECKS_PYTHON) -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open(sys.argv[2]))["files"]))' \
+	  $(LANES1_BUILD)/rtl $(CHECKS_ROOT)/designs/vallenar_gse.json > $(LANES1_BUILD)/files.f
+	for file in $(LANES1_BENCH); do echo $$file >> $(LANES1_BUILD)/files.f; done
+	echo "+incdir+$(CHECKS_CASES)" >> $(LANES1_BUILD)/files.f
+	@failed=0; for run in $(LANES1_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(LANES1_BUILD)/$$test.log; \
+	  status=0; $(BENCH_SIM) $(LANES1_BUILD)/files.f gse_tb $$seed $$log +test=$$test +seed=$$seed || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "lanes1: $$test seed $$seed passes"; \
+	  else \
+	    echo "lanes1: FAIL $$test seed $$seed, exit $$status"; grep -m1 'BENCH FAIL' $$log || tail -3 $$log; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Bad input: the reset synchroniser without its three-cycle hold.
+LANES1_BAD := $(CHECKS_BUILD)/lanes1_bad
+check-lanes1-bad:
+	rm -rf $(LANES1_BAD) && mkdir -p $(LANES1_BAD)/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(LANES1_BAD)/rtl/
+	sed -i -f $(CHECKS_CASES)/bad_reset_pulse_gse_reset_sync.sed $(LANES1_BAD)/rtl/gse_reset_sync.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/gse_reset_sync.sv $(LANES1_BAD)/rtl/gse_reset_sync.sv
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-lanes1 LANES1_RTL=$(LANES1_BAD)/rtl \
+	  LANES1_BUILD=$(LANES1_BAD)/build
+
 # SCAN FLUSH SIMULATION
 # The latest layout of each level with stitched chains, final if it is newer than the placement.
 CHECK_SCAN_TILE_DEF ?= $(call newest,$(addprefix $(CHECKS_ROOT)/build/gse_tile/,final/gse_tile.def place/gse_tile.def))
@@ -202,4 +243,6 @@ check-negative:
 	  --out $(CHECKS_BUILD)/negative/bad_bank_landing --edits $(CHECKS_CASES)/bad_bank_landing.clipedit)
 	$(call expect_failure,bad_freeze_atom_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-atom_gate)
 	$(call expect_failure,bad_freeze_load_gate,^freeze: FAIL,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-freeze-bad-load_gate)
+	$(call expect_failure,bad_reset_pulse,^lanes1: FAIL reset_pulse,2,$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tests/checks.mk check-lanes1-bad)
+	$(call expect_failure,bad_flat_timing,^flat_timing: FAIL SS,2,$(MAKE) --no-print-directory -C $(CHECKS_ROOT) vallenar_gse-flat_timing_negative)
 	$(call expect_failure,bad_vt_share,^FAIL vt_share,1,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --tile $(CHECKS_CASES)/bad_vt_share.v)

@@ -1,0 +1,1 @@
+s/^\( *assign reset = ~stage2_n\) | .*;/\1;/
