@@ -203,14 +203,19 @@ The banks hold these words:
 
    * - Bits
      - Field
+     - Value (block specification, section Arithmetic)
    * - 31:0
      - potential
+     - F[0], q times the potential at the atom
    * - 63:32
      - force x
+     - F[1], q times the x gradient of the potential less the pair terms. The force on the atom is its negative.
    * - 95:64
      - force y
+     - F[2], the same in y
    * - 127:96
      - force z
+     - F[3], the same in z
 
 Each field is a signed 32-bit value, saturated.
 
@@ -226,8 +231,13 @@ cycle that ends with that edge.
   core reset (see Resets).
 - In the first frozen cycle ``west_tready`` is therefore still high. A beat accepted then waits
   in the input stage until the pipeline moves again.
-- At 1 lane ``west_tready`` is also low in the 2 cycles after each beat with ``west_tlast``,
-  while the record register holds a record, and in the cycle after a record leaves it.
+- At 1 lane ``west_tready`` is also low in the 2 cycles after each accepted beat with
+  ``west_tlast``, a discarded one included, and from the cycle after a beat that completes an
+  atom or load record until the cycle after that record leaves the record register.
+- A record leaves the record register at the end of the first unfrozen cycle that follows its
+  last beat and comes at least ``CYCLES_PER_ATOM`` unfrozen cycles after the cycle in which the
+  previous record left. The first record after a core reset leaves at the end of the first
+  unfrozen cycle after its last beat.
 
 Records are framed by ``west_tlast`` alone, so a sender that starts in the middle of a record,
 for example after a core reset, loses that record and no more:
@@ -269,12 +279,13 @@ Latency
 
 The latency of an atom record counts the cycles from the one in which its last beat is
 accepted to the first one in which its force record is offered, leaving out frozen cycles. It
-is ``LATENCY`` = 33 core cycles at 2 lanes (35 at 1 lane) for every atom record. If the last
-beat is accepted in cycle a, the force record is first offered in the cycle p for which
-exactly 33 of the cycles a + 1 to p are not frozen, so p = a + 33 without back-pressure. The
-cycle p itself is never frozen. The latency is the same for a record whose second beat is
-accepted in the first frozen cycle (block specification, section Freezing and the late mark).
-The testbench checks it for every force record.
+is ``LATENCY`` = 33 core cycles at 2 lanes (35 at 1 lane) for every atom record. For a record
+whose last beat is accepted in cycle a, p is the cycle for which exactly ``LATENCY`` of the
+cycles a + 1 to p are not frozen, so p = a + 33 at 2 lanes without back-pressure. The force
+record of an atom record is first offered in cycle p, which is never frozen. The latency is
+the same for a record whose second beat is accepted in the first frozen cycle (block
+specification, section Freezing and the late mark). The testbench checks it for every force
+record.
 
 Ring
 ----
@@ -327,7 +338,8 @@ first.
 A commit must keep these rules:
 
 - No record may be in flight at T. A record is in flight from the cycle in which its last beat
-  is accepted until its latency has passed, for loads as well as atom records.
+  is accepted to the cycle before p (see Latency), for loads as well as atom records, so T may
+  fall in cycle p.
 - ``ring_shift`` must be low at T and at the next ``ring_clk`` edge, so that the chain holds
   still while the copies load it.
 - No beat may be accepted before the eighth ``core_clk`` edge after T. A beat may be accepted at
@@ -335,13 +347,22 @@ A commit must keep these rules:
 
 A shift during traffic changes only the chain, never the values in use.
 
+Either clock may stop or run slower than its period, except that ``core_clk`` runs at 0.740 ns
+from the last ``ring_clk`` edge before T to the eighth ``core_clk`` edge after T. The core's
+synchronisers must see the registered ``ring_commit`` low before T, or the commit is not made.
+
 Resets
 ------
 
 Each reset pin is asynchronous and active low. It passes a two-flip-flop synchroniser in its
 own domain and is then distributed as a registered synchronous reset, which each tile registers
-once more. Below, edge 1 is the first edge of the domain's clock at which the synchroniser's
-first stage samples the new level of the pin.
+once more. The synchroniser holds its output for at least three cycles, so a pulse that it
+samples low at one edge or more is a full reset of its domain.
+
+Below, edge 1 is the first edge of the domain's clock at which the synchroniser's first stage
+samples the new level of the pin. Edges after a fall count from the fall and edges after a rise
+from the rise. A pulse sampled low at only one or two edges acts as one sampled low at edges 1
+to 3, so its rise counts from edge 4 of the fall.
 
 A core reset (``core_rst_n``) acts as follows:
 
@@ -355,17 +376,20 @@ A core reset (``core_rst_n``) acts as follows:
 - It keeps the banks and the core copies of the ring. The commit synchronisers are not reset,
   so a core reset never loads the copies, and a commit during a core reset loads them as usual.
 - After ``core_rst_n`` rises, ``west_tready`` rises at edge 3, so the first beat can be accepted
-  at edge 4.
+  at edge 4. After a pulse sampled low at one or two edges, these are edges 6 and 7 of the
+  fall.
 
 A ring reset (``ring_rst_n``) acts as follows:
 
 - From edge 3 after ``ring_rst_n`` falls, the port registers of ``ring_in``, ``ring_shift`` and
   ``ring_commit`` read 0. The head's chain clears at edge 4 and the tiles' chains at edge 5, and
   ``ring_out`` is then low.
-- After ``ring_rst_n`` rises, the port registers sample their pins again from edge 3. If
-  ``ring_commit`` is still high at that edge, it makes a commit of the cleared chain with T at
-  that edge.
-- It leaves the core copies and the traffic untouched.
+- After ``ring_rst_n`` rises, the port registers sample their pins again from edge 3, or from
+  edge 6 of the fall after a pulse sampled low at one or two edges. If ``ring_commit`` is still
+  high at that edge, the release is a commit of the cleared chain with T at that edge, and it
+  must keep the commit rules (see Ring).
+- It leaves the core copies and the traffic untouched if ``ring_commit`` is low when the reset
+  ends.
 
 Scan
 ----
@@ -420,14 +444,16 @@ it and none accepted after it.
      - Allowed. Forces keep the committed values.
    * - ``ring_commit`` held high while the ring shifts
      - No commit until the next rising edge of the registered ``ring_commit``.
-   * - Core reset with records in flight
+   * - Core reset with atom records in flight
      - The records are dropped and no force record is sent for them. A record on offer is withdrawn.
+   * - Core reset with a load in flight
+     - Each selected bank word keeps its old value or takes the new one. A load whose last beat is accepted at edges 1 to 3 of the reset (see Resets) writes nothing.
    * - Core reset between the two beats of a record
      - The held beat 0 is dropped. The second beat, if still offered, is accepted and discarded.
    * - Commit during a core reset
      - The copies load as usual.
    * - Ring reset during traffic
-     - Traffic and forces are unaffected.
+     - Traffic and forces are unaffected if ``ring_commit`` is low when the reset ends. A release with ``ring_commit`` high is a commit and must keep the commit rules.
    * - Ring reset with ``ring_commit`` still high when it ends
      - A commit of the cleared chain.
    * - Beat with ``west_tlast`` when no beat 0 is held
