@@ -81,9 +81,50 @@ foreach tile $tiles {
 # CONSTRAINTS
 # The port budgets refer to the register nearest the mean clock arrival when the SDC is read, so
 # the parasitics come first. Read the other way round, run 11 read the worst hold at FF 4.1 ps worse.
+# At the top's sign-off the tiles are blocks, so the port budgets refer to the top register nearest
+# the mean clock arrival of the top's own registers. Flat, the tiles' registers would join that mean
+# and move it about 40 ps later at SS, which tightens every input budget and output hold by as much.
+# The copy of the SDC read here leaves them out once the sign-off helper has defined its procs.
+proc top_registers_only {} {
+  if { [info commands ::clock_arrival::sinks] eq "" } {
+    fail "the SDC helper defines no ::clock_arrival::sinks"
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::flat_sinks
+  proc ::clock_arrival::sinks { clock } {
+    set top {}
+    dict for { corner pins } [::clock_arrival::flat_sinks $clock] {
+      dict for { pin latency } $pins {
+        if { ![regexp {^u_tile_\d+_\d+/} [get_full_name $pin]] } {
+          dict set top $corner $pin $latency
+        }
+      }
+    }
+    if { [dict size $top] == 0 } {
+      fail "no register of the top's own clocked by $clock"
+    }
+    return $top
+  }
+}
+set source [open $sdc r]
+set text [read $source]
+close $source
+set helper_line "source /opt/signoff/sdc.tcl\n"
+if { [string first $helper_line $text] < 0 } {
+  fail "$sdc does not source the sign-off helper"
+}
+set flat_sdc $out/func_flat.sdc
+set copy [open $flat_sdc w]
+puts -nonewline $copy [string map [list $helper_line "${helper_line}top_registers_only\n"] $text]
+close $copy
+
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+foreach name {core_outside ring_outside} {
+  if { [info exists ::$name] } {
+    puts "flat_timing: port reference [lrange [set ::$name] 0 1] [get_full_name [lindex [set ::$name] 3]]"
+  }
+}
 
 # A bad input for make check-negative tightens the constraints here.
 set extra [env_or FLAT_EXTRA_TCL ""]
