@@ -121,11 +121,13 @@ export ECO_SETUP_MARGIN = 15
 # differ by more, since each session picks its own port reference; their buffers stay.
 export ECO_HOLD_MARGIN = 8
 export ECO_INPUT_HOLD_MARGIN = 10
-# Two buffers before each tile's clock pin in the ECO: with one, the tiles' earliest registers sat
-# 128.1 ps before the top's latest at SS, against the 120 ps allowed across the hierarchy (runs/023;
-# the top's tree came out later than in release 1.1). The second puts the tiles 24.7 ps later:
-# 106.2 ps at SS and 90.5 ps at FF on the same routed top (runs/024).
-export ECO_TILE_CLOCK_STAGES = 2
+# Buffers before each tile's clock pin in the ECO, about 25 ps each at SS, set by where the top's
+# tree puts the top's own registers. This layout's tree clocks them from 760.2 to 822.1 ps at SS,
+# and with two buffers the tiles' banks came at 881.2 ps, 121.0 ps after the earliest, against the
+# 120 ps allowed across the hierarchy (runs/026). One buffer puts the tiles about 25 ps earlier.
+# Release 1.2's tree clocked the top's registers later, and there one buffer left the tiles'
+# earliest registers 128.1 ps before the top's latest (runs/023 and 024).
+export ECO_TILE_CLOCK_STAGES = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/final_pre.tcl

@@ -27,10 +27,9 @@ foreach inst [$::eco_block getInsts] {
 }
 
 # TILE CLOCK PINS
-# On extracted wires the tiles' registers came out up to 121 ps ahead of the latest of the top's
-# own (run 11) and 128.1 ps (run 23), against 120 ps of skew allowed across the hierarchy. Each
-# tile's core_clk pin gets ECO_TILE_CLOCK_STAGES more buffers, like those of the tree step, ahead
-# of the repair, which then sees the tiles' new arrivals.
+# Each tile's core_clk pin gets ECO_TILE_CLOCK_STAGES more buffers, like those of the tree step, to
+# keep the skew across the hierarchy within 120 ps (the count's reason is in config.mk). They go in
+# ahead of the repair, which then sees the tiles' new arrivals.
 for {set stage 0} {$stage < $::env(ECO_TILE_CLOCK_STAGES)} {incr stage} {
   set index 0
   foreach pin [get_pins u_tile_*/core_clk] {
@@ -185,11 +184,11 @@ report_worst_slack -min
 puts "eco: $::eco_skewed clock delay buffers for useful skew, $::eco_skew_refused taken back at the port skew bound,\
   $::eco_skew_launch_refused where a launched path fell under the margin or the end gained nothing"
 
-# INPUT HOLD FOR FLAT TIMING
-# Flat timing counts the port budgets from the mean arrival over the tiles' registers too, which
-# read east_tready's hold 8.5 ps worse than this round did in run 11 (-5.8 ps against +2.7 ps),
-# where setup on the same paths had 55 ps or more. Hold repair takes the inputs to
-# ECO_INPUT_HOLD_MARGIN below the SDC's earliest arrival, and the SDC is read again after it.
+# INPUT HOLD MARGIN
+# Each timing session picks its own port reference register, and sign-off's extraction read the
+# input ports' hold up to 5.6 ps worse than this round's (make hold-gap, runs/026). Hold repair
+# takes the inputs to ECO_INPUT_HOLD_MARGIN below the SDC's earliest arrival, and the SDC is read
+# again after it.
 proc eco_input_hold_budget { } {
   foreach port [get_ports {scan_in* west_tdata* west_tvalid west_tlast east_tready ring_in ring_shift ring_commit}] {
     set name [get_full_name $port]
