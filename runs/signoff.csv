@@ -16,16 +16,16 @@ gse_tile,timed_endpoints,30542
 gse_tile,wire_length_um,306488
 vallenar_gse,bench_cycles_per_atom,2
 vallenar_gse,bench_workload_start_ns,30491
-vallenar_gse,cell_area_um2,12548.6
+vallenar_gse,cell_area_um2,12544.5
 vallenar_gse,core_area_um2,268599
 vallenar_gse,die_area_um2,270905
 vallenar_gse,excepted_endpoints,3008
 vallenar_gse,exceptions,12
-vallenar_gse,hold_slack_ns,0.00255
+vallenar_gse,hold_slack_ns,0.002545
 vallenar_gse,max_delays_ns,1.18
 vallenar_gse,period_ns,0.74
-vallenar_gse,power_mw,804.254
-vallenar_gse,setup_slack_ns,0.010983
+vallenar_gse,power_mw,804.204
+vallenar_gse,setup_slack_ns,0.009603
 vallenar_gse,synth_cells,70843
 vallenar_gse,timed_endpoints,69244
-vallenar_gse,wire_length_um,792364
+vallenar_gse,wire_length_um,792354
