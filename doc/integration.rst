@@ -89,10 +89,10 @@ FF against that minimum.
 Clocks and flat timing
 ----------------------
 
-The figures below are from run 25 (release 1.2, the flow of ``48ce3a4``, built by ``make
-signoff`` from a clean checkout), timed flat across both levels with each level's extracted
-wires (``make vallenar_gse-flat_timing`` and ``make check-skew``). Release 1.1's are in
-``runs/019``.
+The figures below are from run 27 (the flow of ``cd1e335``, ``runs/026``), timed flat across
+both levels with each level's extracted wires (``make vallenar_gse-flat_timing`` and ``make
+check-skew``). Flat timing refers the port budgets to the top's own registers, as the top's
+sign-off does. Release 1.2's figures are in ``runs/025``.
 
 .. list-table::
    :header-rows: 1
@@ -101,33 +101,36 @@ wires (``make vallenar_gse-flat_timing`` and ``make check-skew``). Release 1.1's
      - SS
      - FF
    * - ``core_clk`` insertion to the block's registers
-     - 775.9 ps
-     - 502.7 ps
+     - 857.0 ps
+     - 513.0 ps
    * - Skew across the hierarchy (limit 120 ps)
-     - 106.2 ps
-     - 90.5 ps
+     - 96.9 ps
+     - 63.7 ps
    * - Worst setup / hold, every path
-     - +11.7 / +4.9 ps
-     - +128.5 / +0.2 ps
-   * - Stall paths, setup / hold
-     - +85.6 / +117.1 ps
-     - +336.0 / +60.0 ps
+     - +11.1 / +4.9 ps
+     - +125.6 / +0.2 ps
+   * - Stall registers into the tiles' stall pins, setup / hold
+     - +101.1 / +83.5 ps
+     - +358.3 / +44.2 ps
+   * - Every path from the stall registers, setup / hold
+     - +35.6 / +43.9 ps
+     - +303.2 / +18.8 ps
    * - Broadcast from the row heads, setup / hold
-     - +133.5 / +60.2 ps
-     - +342.5 / +14.2 ps
+     - +136.4 / +60.7 ps
+     - +361.8 / +26.8 ps
    * - Broadcast from tile to tile, setup / hold
-     - +184.8 / +88.9 ps
-     - +397.6 / +40.4 ps
+     - +169.2 / +82.0 ps
+     - +397.6 / +33.7 ps
 
-The sign-off command, which times the tiles by their Liberty views, reads setup at +7.61 ps
-(SS, ``east_tready`` into a row stall copy) and hold at +3.42 ps (FF, ``east_tdata[119]`` into a
-scan input of the east merge) in every mode; flat timing's thinnest hold is +0.2 ps at FF, inside
-tile ``u_tile_0_1`` (weight forwarder into the load chain). The
-``east_tdata`` outputs' hold at FF reads +52.6 ps at sign-off. A session of the hand-off check
-with the project's SDC and the flow's SPEF, where ``at_mean_arrival`` picks its own reference
-register, reads it at +7.85 ps, and the written hand-off SDC at +7.97 ps (release 1.1: -4.0 and
-+4.6 ps). A receiver should take the SDC's minimum output delay on ``east_tdata`` as a bound
-with a few picoseconds to spare at FF.
+The sign-off command, which times the tiles by their Liberty views, reads setup at +9.60 ps
+(SS, ``east_tready`` into ``east_tdata[72]`` of the east merge) and hold at +2.55 ps (FF,
+``u_input_stage.beat0[22]`` into a scan input of the ring head) in every mode; flat timing's
+thinnest hold is +0.2 ps at FF, inside tile ``u_tile_2_1`` (weight forwarder into the load
+chain). The thinnest output hold at FF reads +54.9 ps at sign-off. A session of the hand-off
+check with the project's SDC and the flow's SPEF, where ``at_mean_arrival`` picks its own
+reference register, reads the top's hold at FF at +8.25 ps, and the written hand-off SDC the
+same. A receiver should take the SDC's minimum output delay on ``east_tdata`` as a bound with a
+few picoseconds to spare at FF.
 
 Stream rules
 ------------
@@ -139,14 +142,16 @@ Stream rules
 - The potential field is not corrected for the listed pairs. An integrator that needs the
   short-range energy must subtract the pair potentials itself.
 - After a core reset the first record may be lost if the sender was between its two beats.
+- A reset pin that the block samples low at a single clock edge is a full reset of its domain.
+  The edges at which each reset acts are in the interface document, section Resets.
 
 Loading the ring
 ----------------
 
 The ring is 9,941 bits: the head's 725 bits and 576 bits in each tile, from tile 0_0 to 3_3.
-The last tile's bits are sent first. A commit needs no record in flight and ``ring_shift``
-low at the commit's ``ring_clk`` edge T and the next, and the next beat must wait for the
-eighth ``core_clk`` edge after T.
+The last tile's bits are sent first. The rules that a commit must keep, including the span
+in which ``core_clk`` must run, are in the interface document, section Ring. A ring reset
+released while ``ring_commit`` is high is a commit and keeps the same rules.
 
 Scan
 ----
@@ -171,14 +176,14 @@ The drop analysis assumes that the node chip lands VDD and VSS bumps on the mesh
 checkerboard with 16 um pads, so that each rail's bumps are 50 um apart along a row
 (``make bump_sources`` writes them as feed points for the routed top). The block draws about
 0.8 W at the typical corner, 0.73 W of it in the 16 tiles at 45.5 mW each. At these bumps the
-top's drop is 0.96 % on VDD and 1.27 % on VSS (run 25, as in runs 14 and 16), and the
+top's drop is 0.96 % on VDD and 1.27 % on VSS (run 27, as in runs 14, 16 and 25), and the
 tile's own 0.68 %.
 
 Open items
 ----------
 
-Both levels are signed off (release 1.1, ``runs/019``): the whole runs and the release runs of
-the sign-off command end in SIGNOFF PASS at the tile and at the top. The README's "Open" list
+Both levels are signed off (run 27, ``runs/026``): the whole runs of the sign-off command end in
+SIGNOFF PASS at the tile and at the top. The README's "Open" list
 names what is left; of that, the thin ``east_tdata`` output hold at FF (above) touches
 integration. The tiles' GDS, which the top's GDS
 holds, draws the banks' supply landings 72 nm high with one row of cuts (the specification's

@@ -342,3 +342,25 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 12,517 (top's own)
+   * - 026
+     - ``6b8b350`` (reset synchronisers' hold, ``8fde6c5``)
+     - both
+     - ``make -j2 signoff`` from a clean checkout: SIGNOFF PASS at both levels (top: goals met);
+       ``check-skew`` FAIL, 121.0 ps at SS; ``make release-gse_tile``: SIGNOFF PASS
+     - +10.98 (sign-off), +9.9 (flat)
+     - 0
+     - +2.55 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 12,549 (top's own)
+   * - 027
+     - ``cd1e335`` (one ECO buffer before each tile)
+     - top
+     - whole run SIGNOFF PASS (goals met), ``check-skew`` 96.9 ps at SS, every own check passes;
+       ``make release-gse_tile`` in run 26: SIGNOFF PASS
+     - +9.60 (sign-off), +11.1 (flat)
+     - 0
+     - +2.55 (sign-off), +0.2 (flat FF)
+     - 0
+     - 0
+     - 12,545 (top's own)
