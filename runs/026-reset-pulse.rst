@@ -192,6 +192,10 @@ ECO ended at setup +11.53 ps and hold +8.25 ps on its own extraction (run 26: +1
   (in the working checkout): ``lanes1: FAIL reset_pulse seed 10, exit 1``, exit 2. The rest of
   ``make check-negative`` was not run this round; its checks and bad inputs are unchanged.
 
+- ``make release-vallenar_gse SIGNOFF_TOP_JOBS=9`` at ``8124a10`` (``runs/signoff.csv`` of this
+  run committed), 21:00:24 to 22:05:37, beside the own checks: SIGNOFF PASS, 30 passed,
+  ``record`` included. With the tile's release run of run 26 this is release 1.3.
+
 Not checked
 -----------
 

@@ -353,11 +353,11 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0
      - 12,549 (top's own)
-   * - 027
+   * - 027 release 1.3
      - ``cd1e335`` (one ECO buffer before each tile)
      - top
      - whole run SIGNOFF PASS (goals met), ``check-skew`` 96.9 ps at SS, every own check passes;
-       ``make release-gse_tile`` in run 26: SIGNOFF PASS
+       ``make release-vallenar_gse``: SIGNOFF PASS (release 1.3 with the tile's of run 26)
      - +9.60 (sign-off), +11.1 (flat)
      - 0
      - +2.55 (sign-off), +0.2 (flat FF)
